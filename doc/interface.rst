@@ -196,14 +196,18 @@ last beat carries ``tlast``. Bits beyond the last entry are ignored.
      - zero
 
 Entries come layer by layer in decoding order. A column keeps one ``bank`` and
-``base`` in all its entries, and no two columns share a bank and a base with
-``base`` x W + W above 256. These rules are not checked by the hardware. The
+``base`` in all its entries, no two columns share a bank and a base, and
+``base`` x W + W is at most 256. These rules are not checked by the hardware. The
 reference model computes the bank map that spreads each layer over the four
 banks (``model/ldpc_model.py``, function ``bank_map``).
 
-A configuration packet is discarded, and its slot left invalid, when ``lanes``
-x ``words`` differs from ``zc``, a field is out of range, or ``tlast`` is not on
-beat ceil(``sched_len`` / 8).
+Accepting a configuration header makes its slot invalid, and the slot becomes
+valid again at ``tlast``. The packet is discarded without a report, and the slot
+stays invalid, when ``lanes`` x ``words`` differs from ``zc``, a field is out of
+range, or ``tlast`` is not on beat ceil(``sched_len`` / 8).
+
+Ingress checks each header before it accepts it, so ``s_axis_tready`` can be low
+for up to two cycles at the start of every packet.
 
 LLR packet
 ~~~~~~~~~~
@@ -384,9 +388,11 @@ After the reset, ingress discards beats until one that carries ``tuser[1]``.
 ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first rising edge of
 ``clk`` with ``rst_n`` low until 4 cycles after ``rst_n`` rises.
 
-A reset of ``tck`` alone leaves decoding and a running BIST alone. The TAP's
-result-valid flag is cleared and set again from the ``clk`` side's done flag,
-so a completed result stays readable.
+A reset of ``tck`` alone leaves decoding and a running BIST alone. It clears the
+TAP's result-valid flag, which is set again from the ``clk`` side's done flag,
+so a completed result stays readable. The TAP's 160-bit copy is not reset. After
+a reset of ``clk`` followed by one of ``tck``, done is low and result-valid stays
+0 until the next BIST completes.
 
 TAP
 ---
@@ -459,14 +465,57 @@ shift least significant bit first, from ``tdi`` toward ``tdo``.
 
 ``TEST_CTRL`` is changed only while the cluster is idle. Its reset value is 0.
 
+The TAP serves the embedded test functions only. The block has no boundary
+register, so ``EXTEST`` and ``SAMPLE/PRELOAD`` are not implemented and select
+``BYPASS``.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - ``tck``
+   * - ``func``
+     - 0
+     - 0
+     - 1.0 ns
+     - 20 ns, asynchronous
+   * - ``bist``
+     - 0
+     - 0
+     - 1.0 ns
+     - 20 ns, asynchronous
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns, the same waveform as ``clk``
+   * - ``capture``
+     - 1
+     - 0
+     - 1.0 ns
+     - held low
+
+In ``test_mode`` the reset synchronizer is bypassed, so ``rst_n`` drives the
+internal reset, and ``trst_n`` is held inactive inside the TAP so that its
+registers can shift. Every clock gate is enabled while ``scan_en`` is high.
+Chain i of the top runs from ``scan_in[i]`` through the top's own segment i and
+then chain i of ``u_core0`` to ``u_core3`` to ``scan_out[i]``.
+
 Memory BIST
 -----------
 
 A 1 shifted into ``BIST_CTRL`` raises the request, which is synchronized into
-the ``clk`` domain. On its rising edge the cluster holds ingress and, when no
-core is busy, staging is empty, egress has nothing left to send and ingress is
-between packets, runs March C- on all 160 macros at once. Otherwise the request
-is refused. The test takes 20,480 cycles for the 2048-word macros plus a few
+the ``clk`` domain. On its rising edge ingress is held (``tready`` low), and four
+cycles later, once every accepted beat has been processed, the cluster is idle
+when no core is busy, staging is empty, egress has nothing left to send and
+ingress is between packets. March C- then runs on all 160 macros at once.
+Otherwise the request is refused and ingress is released. The test takes 20,480 cycles for the 2048-word macros plus a few
 cycles of start and result transfer. When it ends, the fail flags are loaded
 into the result register, done rises, every schedule slot and core record is
 invalid, and ingress is released. A decode then needs a new configuration.
@@ -554,7 +603,7 @@ and every output comes from a register, except ``clk``, ``scan_en``,
    * - ``bist_done``
      - out
      - 1
-     - high from the end of March C- until the next start
+     - high from the end of March C- until the next start or ``rst_n``
    * - ``bist_fail``
      - out
      - 38
