@@ -307,23 +307,24 @@ iteration, layer and row r, with columns j of the row's circulants:
    * - Quantity
      - Rule
    * - posterior start
-     - L(j) = clip(channel LLR, -31, 31), filler bits included
+     - L(j) = clip(channel LLR, -15, 15), filler bits included
    * - variable to check
-     - v(j) = clip(L(j) - c_old(j), -63, 63)
+     - v(j) = clip(L(j) - c_old(j), -127, 127)
    * - magnitudes
      - m1 and m2, the smallest and second smallest of abs(v(j)) over the row
    * - check to variable
-     - c_new(j) magnitude max(0, (m2 if j holds m1 else m1) - offset), sign the XOR of the other signs
+     - c_new(j) magnitude min(31, max(0, (m2 if j holds m1 else m1) - offset)), sign the XOR of the other signs
    * - posterior update
-     - L(j) = v(j) + c_new(j)
+     - L(j) = clip(v(j) + c_new(j), -127, 127)
    * - first iteration
      - c_old(j) = 0
 
 A sign is 1 for a negative value. A value of 0 counts as positive, and the hard
 decision of L is 1 when L is negative. Where two entries share the smallest
 magnitude, m1 and m2 are equal, so the choice between them changes nothing.
-Because abs(v) and abs(c) stay within 63, abs(L) stays within 126 and the
-posterior never saturates.
+Check messages stay within 31, so a posterior or a v(j) that saturates at 127
+keeps its sign and a magnitude above the largest message. This avoids the sign
+errors that saturation causes where messages can be as large as the posterior.
 
 Within one layer every read comes before every write of the same column block,
 so the result equals a plain layer-by-layer order. The stopping rule is exact:
