@@ -382,6 +382,9 @@ Reset
      - TAP to Test-Logic-Reset, instruction IDCODE, a pending BIST request dropped
 
 A reset of ``clk`` alone leaves the TAP and its copy of the BIST result alone.
+A start request that is still pending in the TAP is therefore served after the
+reset: its rising edge starts BIST if it reaches the ``clk`` side after the
+reset ends, and is acknowledged without a start if it arrives during the reset.
 It also leaves the 160-bit BIST result register of the ``clk`` domain alone,
 which is cleared only when a BIST start is accepted. An egress packet cut by
 the reset is left open, and the sink discards it at the next first-beat mark.

@@ -179,3 +179,17 @@ CASES = {
     "after_bist": after_bist(),
     "crc_cases": crc_cases(),
 }
+
+
+# Four blocks that run to their limit fill the cores, so block X stays staged and the
+# second configuration of slot 3 must wait until a core finishes.
+def rewrite_busy():
+    filler = Configure(0, 2, 52, 42, 1, 12)
+    steps = [filler] + [Block(0xE00 + n, 0, 520, 0, RANDOM, 1400 + n, parity_ok=0) for n in range(4)]
+    return steps + [Configure(3, 2, 64, 42, 1, 8),
+                    Block(0xE11, 3, 640, 0, awgn(3.0), 1411, parity_ok=1),
+                    Configure(3, 2, 72, 42, 2, 10),
+                    Block(0xE12, 3, 720, 0, awgn(3.0), 1412, parity_ok=1)]
+
+
+CASES["rewrite_busy"] = rewrite_busy()
