@@ -25,3 +25,67 @@ name = "fakeram7_2048x39"
 
 [[macro]]
 name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ldpc_cluster/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldpc_cluster/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ldpc_cluster/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/ldpc_cluster/bist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "rst_n clears the two-flop synchronizer in reset_sync, which releases the reset on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizer, and the tester drives rst_n in step with clk"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n clears the TAP asynchronously and is released with tms high, which holds Test-Logic-Reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_req"]
+reason = "BIST request level, held until its acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.bist_ack", "u_bist_ctrl.bist_running", "u_bist_ctrl.bist_done", "u_bist_ctrl.bist_refused"]
+reason = "BIST acknowledge and status levels into the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_ctrl.bist_result"]
+reason = "the result is loaded before done rises and held while done is high, and the TAP copies it on the synchronized done edge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.test_ctrl"]
+reason = "TEST_CTRL is written only while the cluster is idle and holds its value through a decode or a BIST run"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch closes every scan segment and holds its last bit for half a cycle across a clock or level crossing"

@@ -65,11 +65,11 @@ stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains are stitched after global placement"
 
 [[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "a lockup latch closes every scan segment and holds its last bit for half a cycle across a clock or level crossing"
-
-[[allow]]
 what = "unread_input"
 names = ["job_zc", "job_sched_load", "test_mode"]
 reason = "the core takes Zc as words times lanes, takes schedule entries whenever sch_valid is high, and has no test-mode logic"
+
+[[allow]]
+what = "unread_input"
+names = ["sch_data[23]", "sch_data[24]", "sch_data[25]", "sch_data[26]", "sch_data[27]", "sch_data[29]", "sch_data[30]", "sch_data[31]"]
+reason = "the core finds a layer's end by layer_end and needs no degree field, and bits 31 to 29 of an entry are reserved"

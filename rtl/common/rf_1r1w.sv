@@ -30,14 +30,21 @@ module rf_1r1w #(
   logic [ADDR_BITS-1:0] ram_waddr;
   logic [WIDTH-1:0]     ram_wdata;
   logic [WIDTH-1:0]     bist_word;
+  logic                 bist_select;   // local copy of bist_en
 
   // PORT SELECT
+  // Each wrapper registers its own select, one cycle behind bist_en, because one shared select would fan out to
+  // every data bit of every macro. The BIST controllers raise bist_en a cycle ahead of the first operation.
+  always_ff @(posedge clk) begin
+    bist_select <= bist_en;
+  end
+
   assign bist_word = {WIDTH{bist_data}} ^ {{(WIDTH-1){1'b0}}, bist_flip};
-  assign ram_ren   = bist_en ? (bist_ce & ~bist_we) : ren;
-  assign ram_wen   = bist_en ? (bist_ce & bist_we) : wen;
-  assign ram_raddr = bist_en ? bist_addr : raddr;
-  assign ram_waddr = bist_en ? bist_addr : waddr;
-  assign ram_wdata = bist_en ? bist_word : wdata;
+  assign ram_ren   = bist_select ? (bist_ce & ~bist_we) : ren;
+  assign ram_wen   = bist_select ? (bist_ce & bist_we) : wen;
+  assign ram_raddr = bist_select ? bist_addr : raddr;
+  assign ram_waddr = bist_select ? bist_addr : waddr;
+  assign ram_wdata = bist_select ? bist_word : wdata;
 
   // MACRO
   fakeregfile_64x64 u_ram (

@@ -28,13 +28,20 @@ module sram_sp #(
   logic [ADDR_BITS-1:0] ram_addr;
   logic [WIDTH-1:0]     ram_wdata;
   logic [WIDTH-1:0]     bist_word;
+  logic                 bist_select;   // local copy of bist_en
 
   // PORT SELECT
+  // Each wrapper registers its own select, one cycle behind bist_en, because one shared select would fan out to
+  // every data bit of every macro. The BIST controllers raise bist_en a cycle ahead of the first operation.
+  always_ff @(posedge clk) begin
+    bist_select <= bist_en;
+  end
+
   assign bist_word = {WIDTH{bist_data}} ^ {{(WIDTH-1){1'b0}}, bist_flip};
-  assign ram_ce    = bist_en ? bist_ce : ce;
-  assign ram_we    = bist_en ? bist_we : we;
-  assign ram_addr  = bist_en ? bist_addr : addr;
-  assign ram_wdata = bist_en ? bist_word : wdata;
+  assign ram_ce    = bist_select ? bist_ce : ce;
+  assign ram_we    = bist_select ? bist_we : we;
+  assign ram_addr  = bist_select ? bist_addr : addr;
+  assign ram_wdata = bist_select ? bist_word : wdata;
 
   // MACRO
   generate

@@ -225,7 +225,7 @@ module bist_ctrl (
       top_bist_cmp_short <= 1'b0;
       march_done_q       <= 1'b0;
     end else begin
-      top_bist_en        <= march_busy;
+      top_bist_en        <= march_busy || core_bist_start;
       top_bist_ce_long   <= march_ce;
       top_bist_cmp_long  <= march_cmp;
       top_bist_ce_short  <= march_ce && march_addr < 11'(SHORT_DEPTH);

@@ -61,7 +61,7 @@ module core_bist (
       fifo_cmp     <= 1'b0;
       march_done_q <= 1'b0;
     end else begin
-      bist_en      <= march_busy;
+      bist_en      <= march_busy || start;
       bist_ce      <= march_ce;
       bist_cmp     <= march_cmp;
       fifo_ce      <= march_ce && march_addr < 8'(FIFO_DEPTH);

@@ -1,0 +1,25 @@
+# CLOCKS
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name tck -period 20000 [get_ports tck]
+
+# CASE ANALYSIS
+# At-speed capture runs in test mode, which bypasses the reset synchronizer and keeps the TAP out of reset.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# PORTS
+source [file join [file dirname [info script]] ports.sdc]
+
+# SCAN PORTS
+set_input_delay {*}$clk_arrival -max 400 [get_ports {scan_in[*]}]
+set_input_delay {*}$clk_arrival -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$clk_arrival -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_arrival -min 0 [get_ports {scan_out[*]}]
+
+# CLK RESET
+# The tester drives rst_n on clk, and the bypass takes it straight to the reset registers.
+set_input_delay {*}$clk_arrival -max 400 [get_ports rst_n]
+set_input_delay {*}$clk_arrival -min 0 [get_ports rst_n]
+
+# CROSSINGS
+source [file join [file dirname [info script]] jtag_crossings.sdc]

@@ -1,0 +1,26 @@
+# CLOCKS
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name tck -period 20000 [get_ports tck]
+
+# CASE ANALYSIS
+# Decoding runs with the scan muxes, the reset bypass and the TAP reset on their functional inputs.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# PORTS
+source [file join [file dirname [info script]] ports.sdc]
+
+# SCAN PORTS
+set_input_delay {*}$clk_arrival -max 400 [get_ports {scan_in[*]}]
+set_input_delay {*}$clk_arrival -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$clk_arrival -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_arrival -min 0 [get_ports {scan_out[*]}]
+
+# CLK RESET
+# rst_n is asynchronous and reaches only the clear pins of its two-flop synchronizer, which releases the reset on
+# clk. The path keeps a bound of one clk period and no removal check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# CROSSINGS
+source [file join [file dirname [info script]] jtag_crossings.sdc]

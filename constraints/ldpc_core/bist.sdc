@@ -1,0 +1,16 @@
+# CLOCKS
+create_clock -name clk -period 1000 [get_ports clk]
+
+# CASE ANALYSIS
+# March C- runs at core speed from functional mode, with the scan muxes on their functional inputs.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# PORTS
+source [file join [file dirname [info script]] ports.sdc]
+
+# SCAN PORTS
+set_input_delay {*}$clk_arrival -max 500 [get_ports {scan_in[*]}]
+set_input_delay {*}$clk_arrival -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$clk_arrival -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_arrival -min 0 [get_ports {scan_out[*]}]
