@@ -18,9 +18,9 @@ class Block:
     """Sends one code block, with a tag that is unique within its case.
 
     A block on a slot that is not valid at that point expects error 1, and is
-    shaped like the configuration ``like``. A K' outside 1 to kb x Zc expects error 2. ``parity_ok`` is checked against
-    the model when given, and a block expected to converge must also decode
-    to the bits sent.
+    shaped like the configuration ``like``. A K' outside 1 to kb x Zc expects error 2. ``parity_ok`` and
+    ``iterations`` are checked against the model when given, and a block expected to converge must also
+    decode to the bits sent.
     """
 
     tag: int
@@ -32,6 +32,7 @@ class Block:
     parity_ok: int = None
     crc_error: bool = False
     like: Configure = None
+    iterations: int = None
 
 
 @dataclasses.dataclass(frozen=True)
@@ -42,6 +43,22 @@ class BadLength:
     slot: int
     delta: int
     seed: int
+
+
+@dataclasses.dataclass(frozen=True)
+class BadConfigure:
+    """Sends a configuration packet that ingress must discard, which leaves its slot invalid.
+
+    With ``words`` given, the header carries that W, so lanes x words differs from Zc. Otherwise
+    ``delta`` schedule beats are added or removed, and tlast stays on the last beat sent.
+    """
+
+    slot: int
+    bg: int
+    zc: int
+    rows: int
+    words: int = None
+    delta: int = 0
 
 
 @dataclasses.dataclass(frozen=True)
@@ -62,6 +79,12 @@ FULL_RANGE = ("full_range",)
 
 def awgn(ebn0_db):
     return ("awgn", ebn0_db)
+
+
+# Every LLR at full strength for its codeword bit, except bit 0 of column block ``column``,
+# which is sent with the wrong sign.
+def one_wrong(column):
+    return ("one_wrong", column)
 
 
 def workload():
@@ -163,6 +186,28 @@ def crc_cases():
             Block(0xD03, 1, 2800, 1, awgn(3.0), 1303, parity_ok=1, crc_error=True)]
 
 
+# Back to back on an idle cluster, so the four blocks of each slot go to cores 0 to 3. Offset 15
+# leaves every message at zero, so the decisions of slot 5 never change, and the wrong bit of the
+# last layer's parity column keeps its one row odd until the limit.
+def four_cores():
+    steps = [Configure(5, 2, 64, 8, offset=15, iter_max=5)]
+    steps += [Block(0xF01 + n, 5, 600, n % 2, one_wrong(17), 1500 + n, parity_ok=0, iterations=5)
+              for n in range(4)]
+    steps.append(Configure(6, 1, 80, 20, offset=1, iter_max=10))
+    steps += [Block(0xF05 + n, 6, 1720, 1, awgn(3.0), 1510 + n, parity_ok=1) for n in range(4)]
+    return steps
+
+
+def bad_config():
+    shape = Configure(4, 2, 36, 20, offset=2, iter_max=10)
+    steps = [shape, Block(0xF11, 4, 340, 0, awgn(4.0), 1601, parity_ok=1)]
+    for n, fault in enumerate((dict(words=3), dict(delta=-1), dict(delta=1))):
+        steps += [BadConfigure(4, 2, 36, 20, **fault),
+                  Block(0xF12 + n, 4, 340, 0, awgn(4.0), 1602 + n, like=shape),
+                  shape]
+    return steps + [Block(0xF15, 4, 340, 0, awgn(4.0), 1605, parity_ok=1)]
+
+
 CASES = {
     "workload": workload(),
     "bg2_small": bg2_small(),
@@ -178,6 +223,8 @@ CASES = {
     "ecc_flip1_clean": ecc(None),
     "after_bist": after_bist(),
     "crc_cases": crc_cases(),
+    "four_cores": four_cores(),
+    "bad_config": bad_config(),
 }
 
 

@@ -4,10 +4,13 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
+import numpy as np
+
 import cases
 import ldpc_model as model
 
 UNTRUSTED = 1
+STRONG_LLR = 60   # above the channel clip of 15, below the filler value
 
 
 class CaseError(Exception):
@@ -18,11 +21,36 @@ def check(name, step, block):
     result = block.result
     if step.parity_ok is not None and result.parity_ok != step.parity_ok:
         raise CaseError(f"{name}: block {step.tag:#x} gives parity_ok {result.parity_ok}")
+    if step.iterations is not None and result.iterations != step.iterations:
+        raise CaseError(f"{name}: block {step.tag:#x} runs {result.iterations} iterations")
     if step.parity_ok == 1:
         if (block.data != block.codeword[:block.kprime]).any():
             raise CaseError(f"{name}: block {step.tag:#x} converges to other bits")
         if block.crc24 and block.crc_ok == step.crc_error:
             raise CaseError(f"{name}: block {step.tag:#x} gives crc_ok {block.crc_ok}")
+
+
+def make_block(config, kprime, crc24, channel, seed, crc_error):
+    if channel[0] != "one_wrong":
+        return model.make_block(config, kprime, crc24, channel, seed, crc_error)
+
+    rng = np.random.default_rng(seed)
+    info = model.information(kprime, config.kb, config.zc, crc24, rng, crc_error)
+    codeword = model.encode(config.bg, config.zc, info)[:config.ncols * config.zc]
+    llr = np.where(codeword == 0, STRONG_LLR, -STRONG_LLR)
+    llr[kprime:config.kb * config.zc] = model.FILLER_LLR
+    llr[channel[1] * config.zc] *= -1
+    return model.Block(config, kprime, crc24, codeword, llr, model.decode(config, llr))
+
+
+def resize(beats, delta):
+    """Adds or removes delta beats ahead of the end of a packet, with tlast on its new last beat."""
+    if delta < 0:
+        beats = beats[:delta]
+    else:
+        beats = beats[:-1] + [model.Beat(beats[-1].data, 0, beats[-1].user)] * delta + [beats[-1]]
+    beats[-1] = model.Beat(beats[-1].data, 1, beats[-1].user)
+    return beats
 
 
 def build(name, steps):
@@ -43,13 +71,16 @@ def build(name, steps):
             config = slots[step.slot]
             block = model.make_block(config, config.kb * config.zc, 0, cases.RANDOM, step.seed)
             beats = model.llr_packet(step.tag, step.slot, 0, block.kprime, config, block.channel)
-            if step.delta < 0:
-                beats = beats[:step.delta]
-            else:
-                beats = beats[:-1] + [model.Beat(beats[-1].data, 0, 0)] * step.delta + [beats[-1]]
-            beats[-1] = model.Beat(beats[-1].data, 1, beats[-1].user)
-            ingress += beats
+            ingress += resize(beats, step.delta)
             egress.append((model.error_packet(step.tag, 2), 0))
+
+        elif isinstance(step, cases.BadConfigure):
+            beats = model.config_packet(step.slot, model.Config(step.bg, step.zc, step.rows))
+            if step.words is not None:
+                header = beats[0].data & ~(0xF << 13) | step.words << 13
+                beats[0] = model.Beat(header, beats[0].last, beats[0].user)
+            slots.pop(step.slot, None)
+            ingress += resize(beats, step.delta)
 
         elif isinstance(step, cases.Block):
             config = slots.get(step.slot)
@@ -58,7 +89,7 @@ def build(name, steps):
                 like = step.like
                 shape = model.Config(like.bg, like.zc, like.rows, like.offset, like.iter_max)
             kprime = min(max(step.kprime, 1), shape.kb * shape.zc)
-            block = model.make_block(shape, kprime, step.crc24, step.channel, step.seed, step.crc_error)
+            block = make_block(shape, kprime, step.crc24, step.channel, step.seed, step.crc_error)
             ingress += model.llr_packet(step.tag, step.slot, step.crc24, step.kprime, shape, block.channel)
             if config is None:
                 egress.append((model.error_packet(step.tag, 1), 0))

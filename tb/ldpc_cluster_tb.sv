@@ -596,6 +596,22 @@ module ldpc_cluster_tb;
     wait_packets(limit);
   endtask
 
+  // Blocks sent back to back to an idle cluster take the lowest idle core, so the first four
+  // go to cores 0 to 3 when each decode outlasts the dispatch of the next block.
+  task automatic run_spread_case(input string name, input longint limit);
+    int first;
+    first = block_order.size();
+    run_case(name, limit);
+
+    for (int i = 0; i < 4; i++) begin
+      if (first + i >= block_order.size() || !block_status.exists(block_order[first + i])) begin
+        miss($sformatf("case %s: block %0d has no decoded status", name, i));
+      end else if (block_status[block_order[first + i]][26:25] != i[1:0]) begin
+        miss($sformatf("case %s: block %0d went to core %0d", name, i, block_status[block_order[first + i]][26:25]));
+      end
+    end
+  endtask
+
   task automatic idle_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask
@@ -924,6 +940,9 @@ module ldpc_cluster_tb;
     run_case("iter_limit", 100000);
     run_case("full_range", 100000);
     run_case("crc_cases", 100000);
+
+    // stuck decisions on every core
+    run_spread_case("four_cores", 100000);
   endtask
 
   task automatic run_ecc();
@@ -940,6 +959,7 @@ module ldpc_cluster_tb;
     watchdog_cycles = 200000;
     run_case("invalid_slot", 60000);
     run_case("bad_length", 60000);
+    run_case("bad_config", 60000);
 
     // error reports queue behind a stalled egress
     stall_until = cycle + 3000;
@@ -1058,6 +1078,16 @@ module ldpc_cluster_tb;
     join
     send_lines(ingress_next, last);
     idle_cycles(2000);
+    run_case("crc_cases", 100000);
+
+    // A staged block goes to core 0 at once, and its schedule of 197 entries then streams one
+    // a cycle, so a reset 40 cycles after the last beat cuts the schedule load.
+    load_case("crc_cases");
+    last = packet_end(first_header(0, 1'b0));
+    send_lines(0, last);
+    drop_expected("a clk reset");
+    idle_cycles(40);
+    clk_reset(CLK_RESET_CYCLES);
     run_case("crc_cases", 100000);
 
     // mid configuration packet
@@ -1199,7 +1229,7 @@ module ldpc_cluster_tb;
     logic       reached;
     int         clk_offsets [15] = '{0, 1, 2, 3, 4, 5, 6, 8, 10, 20, 30, 40, 50, 60, 80};
     int         tap_offsets [15] = '{0, 1, 2, 3, 4, 5, 6, 8, 10, 20, 30, 40, 50, 60, 80};
-    watchdog_cycles = 200000;
+    watchdog_cycles = 250000;
 
     foreach (clk_offsets[i]) begin
       fork
@@ -1271,7 +1301,11 @@ module ldpc_cluster_tb;
     if (status[0]) begin
       miss($sformatf("aborted BIST reports a result, status %b", status));
     end
+
+    // decodes on every core, then a clean BIST
+    run_spread_case("four_cores", 100000);
     run_case("after_bist", 100000);
+    bist_run('0, 1'b0);
   endtask
 
   // The end of BIST is found at clk resolution from a configuration header that ingress
