@@ -1,0 +1,129 @@
+source [file dirname [info script]]/setup.tcl
+
+# DIE SIZE
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# The core is sized to the utilization with macros counted. The die side is rounded up to 2.16 um, a whole number of rows
+# and of M4 tracks, so that macros on that grid have their pins on track.
+set grid 2.16
+set margin 1.08
+set core_side [expr {sqrt(($cell_area + $macro_area) / $::env(CORE_UTILIZATION))}]
+set side [expr {$grid * ceil(($core_side + 2 * $margin) / $grid)}]
+set core_area [expr {($side - 2 * $margin) * ($side - 2 * $margin)}]
+puts [format "Cell area %.0f um2, macro area %.0f um2, side %.2f um, utilization %.1f%% of the core" \
+  $cell_area $macro_area $side [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $side $side] \
+  -core_area [list $margin $margin [expr {$side - $margin}] [expr {$side - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M6 -clock M2-M6
+
+# MACRO COLUMNS
+set message [macros_matching *cm_mem*]
+set posterior [macros_matching *llr_mem*]
+set fifo [macros_matching *vfifo*]
+set schedule [macros_matching *sched_mem*]
+if {[llength $message] != 24 || [llength $posterior] != 8 || [llength $fifo] != 4 || [llength $schedule] != 2} {
+  error "expected 24 message, 8 posterior, 4 FIFO and 2 schedule macros"
+}
+
+# Message macro m of each tier holds lanes 4m to 4m+3, so column m carries one lane group in all three tiers.
+set columns {}
+for {set m 0} {$m < 8} {incr m} {
+  lappend columns [list [lindex $message $m] [lindex $message [expr {8 + $m}]] [lindex $message [expr {16 + $m}]]]
+}
+
+# Banks 0 to 2 face each other across one channel. Bank 3 stands in the third column in the two southern tiers, next to
+# the shifters, and leaves its northern slot to logic.
+lappend columns [list [lindex $posterior 0] [lindex $posterior 2] [lindex $posterior 4]]
+lappend columns [list [lindex $posterior 1] [lindex $posterior 3] [lindex $posterior 5]]
+lappend columns [list [lindex $posterior 6] [lindex $posterior 7] {}]
+
+set core_box [$block getCoreArea]
+set x0 [expr {double([$core_box xMin]) / $dbu}]
+set y0 [expr {double([$core_box yMin]) / $dbu}]
+set y1 [expr {double([$core_box yMax]) / $dbu}]
+set column_width [expr {[[[lindex $message 0] getMaster] getWidth] / double($dbu)}]
+set tier_height [expr {[[[lindex $message 0] getMaster] getHeight] / double($dbu)}]
+
+# Tiers stand flush with the core's north and south edges, so the two gaps between them are wide enough for logic.
+set tiers [list \
+  [expr {$grid * ceil($y0 / $grid)}] \
+  [expr {$grid * floor(($y0 + $y1 - $tier_height) / 2.0 / $grid)}] \
+  [expr {$grid * floor(($y1 - $tier_height) / $grid)}]]
+
+# Columns pair up with their pin edges facing across a channel and their backs abutting.
+set channel $::env(MACRO_CHANNEL)
+set x $x0
+set index 0
+foreach column $columns {
+  set orientation [expr {$index % 2 ? "R0" : "MY"}]
+  for {set t 0} {$t < 3} {incr t} {
+    set inst [lindex $column $t]
+    if {$inst ne ""} {
+      place_macro -macro_name [$inst getName] -location [list $x [lindex $tiers $t]] -orientation $orientation
+    }
+  }
+  set x [expr {$x + $column_width}]
+  if {$index % 2 == 0} {
+    set x [expr {$x + $channel}]
+  }
+  set x [expr {0.054 * ceil($x / 0.054 - 1e-6)}]
+  incr index
+}
+set small_x $x
+
+# The FIFO stack stands at the south end and the schedule stack at the north end of the last column.
+set y [lindex $tiers 0]
+foreach inst $fifo {
+  place_macro -macro_name [$inst getName] -location [list $small_x $y] -orientation R0
+  set y [expr {$grid * ceil(($y + [[$inst getMaster] getHeight] / double($dbu)) / $grid)}]
+}
+set y [expr {[lindex $tiers 2] + $tier_height}]
+foreach inst [lreverse $schedule] {
+  set y [expr {$grid * floor(($y - [[$inst getMaster] getHeight] / double($dbu)) / $grid)}]
+  place_macro -macro_name [$inst getName] -location [list $small_x $y] -orientation R0
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+check_macros
+
+# PINS
+# Every port sits on the east edge, the spine side. The LLR bus and the clock are at the south end, which lies next to
+# the die centre in every placement of the partition at the top. scan_en comes in near the middle of the edge, which is
+# the shortest reach to all of its scan flops.
+set pin_groups {
+  {clk rst_n}
+  {llr_valid llr_data*}
+  {job_valid job_ready job_*}
+  {scan_en test_mode}
+  {sch_valid sch_*}
+  {bist_start bist_inject_* bist_done bist_fail*}
+  {hd_ready hd_valid hd_data* hd_last hd_*}
+  {scan_in* scan_out*}
+}
+suppress_message PPL 70
+place_edge_pins $pin_groups east M4 2.16 0.384 2.304
+check_pins_placed
+
+# ROWS AND TAPS
+block_narrow_channels $::env(NARROW_CHANNEL)
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+write_db $::env(OUTPUT)

@@ -1,0 +1,96 @@
+source [file dirname [info script]]/setup.tcl
+read_constraints $::env(SDC)
+set reports $::env(REPORT_DIR)
+
+# DESIGN REPAIR
+estimate_parasitics -placement
+repair_design
+global_connect
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# TIMING REPAIR
+# Repair works on the worst endpoint only, since thousands of scan enable pins fail by similar amounts and a full
+# TNS pass over them does not end in useful time.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 0 -max_iterations $::env(REPAIR_ITERATIONS)
+global_connect
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# CHECKS
+check_macros
+
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {$unconnected ne {}} {
+  error "[llength $unconnected] unconnected supply pins, first [lrange $unconnected 0 9]"
+}
+# The top has no supply pins, since sign-off feeds its grid from the bump list.
+set terminals [expr {[$block findBTerm VDD] ne "NULL" ? "" : "-dont_require_terminals"}]
+check_power_grid -net VDD {*}$terminals
+check_power_grid -net VSS {*}$terminals
+
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set unconstrained [sta::redirect_string_end]
+if {[string trim $unconstrained] ne ""} {
+  puts $unconstrained
+  error "unconstrained endpoints"
+}
+
+# REPORTS
+sta::redirect_file_begin $reports/timing.txt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1
+sta::redirect_file_end
+
+# Worst endpoints with their path's start, logic depth and data delay, for the RTL owners. The second list leaves out
+# paths from ports, which scan_en dominates.
+set file [open $reports/worst_paths.txt w]
+foreach {title from} [list "all endpoints" {} "paths from registers" [list -from [all_registers -clock_pins]]] {
+  puts $file $title
+  puts $file [format "%9s %9s %6s  %s" slack delay levels "start -> end"]
+  foreach path_end [find_timing_paths -path_delay max {*}$from -group_path_count 25 -endpoint_path_count 1 -sort_by_slack] {
+    set points [get_property $path_end points]
+    set levels 0
+    foreach point $points {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        incr levels
+      }
+    }
+    set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+    puts $file [format "%9.1f %9.1f %6d  %s -> %s" [get_property $path_end slack] $delay $levels \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  }
+  puts $file ""
+}
+close $file
+
+sta::redirect_file_begin $reports/area.txt
+report_design_area
+report_cell_usage -verbose
+sta::redirect_file_end
+
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+
+# PICTURE
+save_image -resolution $::env(IMAGE_RESOLUTION) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} $reports/$design.png
+
+write_db $::env(OUTPUT)

@@ -1,0 +1,70 @@
+First synthesis
+===============
+
+Both levels were synthesized from the RTL with ``make synth``. Yosys reads the RTL through ``read_slang`` and maps to
+the SS libraries of RVT and LVT cells, with the fakeram views as black boxes. Flops map to DFFHQNx1, or DFFASRHQNx1
+where the RTL has an asynchronous reset, so that the scan stage can swap them. DFFHQx4 is excluded because it has no
+scan twin. Adders are mapped by the plain techmap, and ABC maps for a delay target of 700 ps. Units above 2,000 gate
+equivalents keep their hierarchy, and at the top ``ldpc_core`` stays a black box.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Plan
+     - Flops
+     - Clock gates
+     - LVT share
+     - Cell area (um2)
+   * - ``ldpc_core``
+     - 59,809
+     - 27,000
+     - 10,120
+     - 100
+     - 10.4%
+     - 7,859
+   * - ``ldpc_cluster``
+     - 33,357
+     - 12,000
+     - 8,397
+     - 15
+     - 9.0%
+     - 4,572
+
+Cells exclude macros and, at the top, the four partitions. No SLVT cell was allowed. The partition's cell area is
+taken from the LEF, as the floorplan reads it (Yosys reports 6,912 um2 from the Liberty areas), and the top's is the
+Liberty figure.
+
+The partition is more than twice its planned size. The split by unit from the Yosys report is:
+
+.. code-block:: text
+
+       59847 5.35E+04 ldpc_core
+        8570 3.41E+04 cm_mem$ldpc_core.u_cm_mem
+       14723 2.08E+03 cn_lanes$ldpc_core.u_cn_lanes
+       11650 1.65E+03 layer_seq$ldpc_core.u_layer_seq
+        2973 1.14E+04 llr_mem$ldpc_core.u_llr_mem
+        5007  521.497 shifter$ldpc_core.u_forward_shift
+        5007  521.497 shifter$ldpc_core.u_inverse_shift
+        2909 1.36E+03 vfifo$ldpc_core.u_vfifo
+        2877  336.434 vn_update$ldpc_core.u_vn_update
+
+Two causes account for most of the difference. The RTL holds 10,120 registers against the 6,900 that the plan counted,
+and about 12,100 cells are inverters and buffers. Each DFFHQNx1 drives its loads from QN, so every flop whose output is
+not absorbed into the next gate costs an inverter, and ABC adds buffers on wide fan-outs. At the top, the corner turn in ``dispatch`` (11,864 cells) and the egress turn and CRC (8,858 cells) are
+the bulk that the plan's 12,000 did not hold.
+
+Consequences
+------------
+
+The floorplan sizes the partition from the real cell area. At 54% utilization with the 46,582 um2 of macros counted,
+the side is 319.68 um against the plan's 305 um. The top die follows from that side at 937.44 x 669.60 um, against
+the plan's 896 x 640 um. The larger cell count is not a timing problem by itself, since the partition is still mostly
+macro area, but placement repair and the scan swap add to it, and the cell targets of both levels need the plan's
+figures revised.
+
+Not yet checked: the cell counts after the clock tree and hold repair.

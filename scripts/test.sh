@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Runs every check that gates a landing; each step's log is kept under build/test/.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+log=build/test
+mkdir -p "$log"
+passed=0
+failed=0
+names=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$log/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    names+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log/$name.log:"
+    tail -n 15 "$log/$name.log" | sed 's/^/      /'
+  fi
+}
+
+cases_current() {
+  rm -rf "$log/cases"
+  python3 model/make_cases.py --out "$log/cases" && diff -r -q tests/cases "$log/cases"
+}
+
+# MODEL
+step model python3 -m pytest -q -p no:cacheprovider model/test_model.py
+step cases cases_current
+
+# The mutant run and the partition's flow are the long ones, so they run side by side.
+(
+  step bench signoff run signoff/ldpc_cluster.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_bench
+  echo "$passed $failed ${names[*]:-}" > "$log/bench.result"
+) &
+bench_job=$!
+
+# FLOW
+step core_place make -j 2 THREADS=6 ldpc_core-place
+step cluster_synth make ldpc_cluster-synth
+step core_floorplan env LEVEL=ldpc_core openroad -no_splash -exit scripts/check_floorplan.tcl
+step core_early signoff run signoff/ldpc_core.toml --early build/ldpc_core/place/ldpc_core.odb --out build/signoff/ci_core_early
+step cluster_early signoff run signoff/ldpc_cluster.toml --early build/ldpc_cluster/synth/ldpc_cluster.v --out build/signoff/ci_cluster_early
+
+wait $bench_job
+read -r bench_passed bench_failed bench_names < "$log/bench.result"
+passed=$((passed + bench_passed))
+failed=$((failed + bench_failed))
+[ -n "${bench_names:-}" ] && names+=($bench_names)
+
+[ $failed -eq 0 ] || echo "failed: ${names[*]}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
