@@ -152,8 +152,10 @@ been run yet.
        next v2c is 127 - 100 = 27, and one opposing message of 100 then gives
        -73, a wrong decision.
      - serious
-     - Channel LLRs clipped to ±31, v2c to ±63 and messages at most 63, so the
-       posterior stays within ±126 without saturation.
+     - Channel LLRs clipped to ±15 and messages at most 31, with v2c and the
+       posterior saturating at ±127, so a saturated value keeps its sign and
+       a magnitude above any message. The hard decisions read with each v2c
+       take a 24-entry flop store beside the FIFO.
      - testbench run workload with full-range LLRs, reference model
    * - S2
      - A BIST request while a configuration packet is paused mid-stream

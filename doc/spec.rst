@@ -111,19 +111,25 @@ Fixed-point widths
 ====================== ====== ================================================
 Quantity               Bits   Range and use
 ====================== ====== ================================================
-channel LLR            8      clipped to ±31 when loaded as the posterior
-posterior L            8      within ±126 without saturation
+channel LLR            8      clipped to ±15 when loaded as the posterior
+posterior L            8      saturates at ±127
 L - c_old              9      internal, ahead of the v2c clip
-v2c                    8      clipped to ±63, also the FIFO entry per lane
-check magnitude        7      0 to 63 in a 7-bit field (top bit zero)
+v2c                    8      saturates at ±127, the FIFO entry per lane
+hard decision          1      sign of L as read, kept beside the FIFO
+check magnitude        5      0 to 31
 message index          4 or 5 position of the smallest magnitude in the row
-row message            32     10 signs, index and two magnitudes (28 bits)
-two-word row message   64     19 signs, index and two magnitudes (38 bits)
+row message            32     up to 16 signs, index and two magnitudes
+two-word row message   64     19 signs, index and two magnitudes
 ====================== ====== ================================================
 
-A row of more than 10 edges (the first four rows of BG1, 19 edges each) keeps
-its message in two words. The posterior bound follows from the clips, since
-abs(v2c) and abs(c_new) are at most 63.
+A row of more than 16 edges (the first four rows of BG1, 19 edges each) keeps
+its message in two words. Check messages stay within 31, so a saturated v2c or
+posterior keeps its sign and a magnitude above any message, which is what the
+saturation fault of the plan lacked (case S1).
+
+The FIFO lane holds all 8 bits of v2c, so the hard decision of each posterior
+as read goes into a 24-entry flop store beside the FIFO macros. The stopping
+rule compares it with the sign written back.
 
 Cycle budget
 ------------
@@ -413,9 +419,13 @@ thin, and the IR script will show whether the M8 and M9 straps must be widened.
 Departures from the architecture plan
 -------------------------------------
 
-- Channel LLRs are clipped to ±31, v2c to ±63 and check magnitudes stay within
-  63, so the 8-bit posterior needs no saturation. The planned saturation turned
-  correct bits into wrong ones (case S1 of the design review).
+- Channel LLRs are clipped to ±15 and check magnitudes stay within 31, while
+  v2c and the posterior saturate at ±127. The planned widths turned correct
+  bits into wrong ones after saturation (case S1 of the design review). A
+  first fix that clipped v2c to ±63 without saturating the posterior diverged
+  in the reference model on clean channels, because a clipped v2c drops the
+  other layers' messages that a later layer then subtracts. The hard decision
+  read with each v2c moves to a flop store beside the FIFO.
 - The schedule generation count is dropped. A slot rewrite clears every core
   record of that slot instead, because a wrapped count let a core reuse a stale
   schedule (S4).
