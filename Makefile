@@ -154,13 +154,13 @@ build/ldpc_core/views/inputs.sha256: build/ldpc_core/place/ldpc_core.odb flow/vi
 
 build/ldpc_core/views/ldpc_core.lef: build/ldpc_core/views/inputs.sha256
 	@echo "views ldpc_core"
-	@for corner in SS FF; do \
+	@for corner in SS TT FF; do \
 	  $(call openroad_env,ldpc_core) INPUT=build/ldpc_core/place/ldpc_core.odb SDC=constraints/ldpc_core/views.sdc \
 	    CORNER=$$corner VIEW_DIR=$(@D) $(openroad) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 \
 	    || { tail -n 30 $(@D)/views_$$corner.log; exit 1; }; \
 	done
 
-build/ldpc_core/views/ldpc_core_ss.lib build/ldpc_core/views/ldpc_core_ff.lib: build/ldpc_core/views/ldpc_core.lef
+build/ldpc_core/views/ldpc_core_ss.lib build/ldpc_core/views/ldpc_core_tt.lib build/ldpc_core/views/ldpc_core_ff.lib: build/ldpc_core/views/ldpc_core.lef
 
 ldpc_core-views: build/ldpc_core/views/ldpc_core.lef
 

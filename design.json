@@ -81,6 +81,7 @@
   "spec": "doc/spec.rst",
   "model": "model/ldpc_model.py",
   "macros": [
+    "ldpc_core",
     "fakeram_256x128",
     "fakeram7_256x32",
     "fakeregfile_64x64",

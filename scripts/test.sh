@@ -45,6 +45,7 @@ bench_job=$!
 step core_place make -j 2 THREADS=6 ldpc_core-place
 step cluster_synth make ldpc_cluster-synth
 step core_floorplan env LEVEL=ldpc_core openroad -no_splash -exit scripts/check_floorplan.tcl
+step core_views make ldpc_core-views
 step core_early signoff run signoff/ldpc_core.toml --early build/ldpc_core/place/ldpc_core.odb --out build/signoff/ci_core_early
 step cluster_early signoff run signoff/ldpc_cluster.toml --early build/ldpc_cluster/synth/ldpc_cluster.v --out build/signoff/ci_cluster_early
 

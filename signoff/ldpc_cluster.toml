@@ -7,6 +7,13 @@ synth = "build/ldpc_cluster/synth/ldpc_cluster.v"
 odb = "build/ldpc_cluster/final/ldpc_cluster.odb"
 gds = "build/ldpc_cluster/final/ldpc_cluster.gds"
 
+# The partition is hardened once; its views come from its own placed and routed database.
+[[macro]]
+name = "ldpc_core"
+lef = "build/ldpc_core/views/ldpc_core.lef"
+gds = "build/ldpc_core/final/ldpc_core.gds"
+lib = { slow = "build/ldpc_core/views/ldpc_core_ss.lib", typical = "build/ldpc_core/views/ldpc_core_tt.lib", fast = "build/ldpc_core/views/ldpc_core_ff.lib" }
+
 [[macro]]
 name = "fakeram_256x128"
 
