@@ -26,6 +26,7 @@ set spine [expr {$width - 2 * ($side + $margin)}]
 puts [format "Die %.2f x %.2f um (%.3f), partition side %.2f um, spine %.2f um" \
   $width $height [expr {$width / $height}] $side $spine]
 
+# Rows and tracks
 set row_margin 1.08
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
@@ -92,6 +93,7 @@ set buffer_height [expr {[[[lindex $egress 0] getMaster] getHeight] / double($db
 place_pair [lindex $egress 0] [lindex $egress 1] [expr {$centre_x + $spine / 4.0}] \
   [expr {$grid * floor(($core_north - $buffer_height) / $grid)}]
 
+# Lock and check
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus LOCKED
@@ -128,20 +130,20 @@ place_edge_pins $test_pins west M4 $test_start 0.336 0.336
 check_pins_placed
 
 # TEST CONTROL REGION
-# The TAP and BIST control stay at the spine end of the west channel, next to the test pins.
+# The TAP and BIST control are fenced at the spine end of the west channel, next to the test pins.
 set region [odb::dbRegion_create $block test_control]
+$region setRegionType EXCLUSIVE
 set box_size 40.0
 odb::dbBox_create $region \
   [expr {round($spine_west * $dbu)}] [expr {round(($centre_y - $box_size / 2.0) * $dbu)}] \
   [expr {round(($spine_west + $box_size) * $dbu)}] [expr {round(($centre_y + $box_size / 2.0) * $dbu)}]
-set members 0
+set group [odb::dbGroup_create $region test_control]
 foreach inst [$block getInsts] {
   if {[regexp {^(u_tap|u_bist_ctrl)[./]} [$inst getName]]} {
-    $region addInst $inst
-    incr members
+    $group addInst $inst
   }
 }
-puts "Test control region: $members instances"
+puts "Test control region: [llength [$group getInsts]] instances"
 
 # ROWS AND TAPS
 block_narrow_channels $::env(NARROW_CHANNEL)

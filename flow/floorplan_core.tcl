@@ -23,6 +23,7 @@ set core_area [expr {($side - 2 * $margin) * ($side - 2 * $margin)}]
 puts [format "Cell area %.0f um2, macro area %.0f um2, side %.2f um, utilization %.1f%% of the core" \
   $cell_area $macro_area $side [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
+# Rows and tracks
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $side $side] \
   -core_area [list $margin $margin [expr {$side - $margin}] [expr {$side - $margin}]]
@@ -50,6 +51,7 @@ lappend columns [list [lindex $posterior 0] [lindex $posterior 2] [lindex $poste
 lappend columns [list [lindex $posterior 1] [lindex $posterior 3] [lindex $posterior 5]]
 lappend columns [list [lindex $posterior 6] [lindex $posterior 7] {}]
 
+# Core edges and macro size
 set core_box [$block getCoreArea]
 set x0 [expr {double([$core_box xMin]) / $dbu}]
 set y0 [expr {double([$core_box yMin]) / $dbu}]
@@ -96,6 +98,7 @@ foreach inst [lreverse $schedule] {
   place_macro -macro_name [$inst getName] -location [list $small_x $y] -orientation R0
 }
 
+# Lock and check
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus LOCKED

@@ -21,7 +21,7 @@ set core_y [expr {[$core_box yMin] / double($dbu)}]
 # has two straps of its own rail under its 16 um pad.
 set strap_width 1.6
 set strap_pitch 10.0
-set strap_offset [expr {$bump_origin - 2.5 - $strap_width / 2.0}]
+set strap_centre [expr {fmod($bump_origin - 2.5, $strap_pitch)}]
 set strap_spacing [expr {5.0 - $strap_width}]
 
 # SPINE AND CHANNEL GRID
@@ -34,9 +34,9 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
-  -offset [expr {$strap_offset - $core_y}]
+  -offset [expr {$strap_centre - $core_y}] -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
-  -offset [expr {$strap_offset - $core_x}]
+  -offset [expr {$strap_centre - $core_x}] -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -13,8 +13,8 @@ optimize_mirroring
 check_placement -verbose
 
 # TIMING REPAIR
-# Repair works on the worst endpoint only, since thousands of scan enable pins fail by similar amounts and a full
-# TNS pass over them does not end in useful time.
+# Repair works on the worst endpoint only, since a full TNS pass over thousands of near-equal endpoints does not end
+# in useful time.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 0 -max_iterations $::env(REPAIR_ITERATIONS)
 global_connect
@@ -25,6 +25,7 @@ estimate_parasitics -placement
 # CHECKS
 check_macros
 
+# Supply pins
 set unconnected {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -37,11 +38,13 @@ foreach inst [$block getInsts] {
 if {$unconnected ne {}} {
   error "[llength $unconnected] unconnected supply pins, first [lrange $unconnected 0 9]"
 }
+
 # The top has no supply pins, since sign-off feeds its grid from the bump list.
 set terminals [expr {[$block findBTerm VDD] ne "NULL" ? "" : "-dont_require_terminals"}]
 check_power_grid -net VDD {*}$terminals
 check_power_grid -net VSS {*}$terminals
 
+# Unconstrained endpoints
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set unconstrained [sta::redirect_string_end]
@@ -57,10 +60,10 @@ report_tns -digits 1
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1
 sta::redirect_file_end
 
-# Worst endpoints with their path's start, logic depth and data delay, for the RTL owners. The second list leaves out
-# paths from ports, which scan_en dominates.
+# Worst endpoints with their path's start, logic depth and data delay, for the RTL owners. The second list keeps only
+# paths from flops and macros, which leaves out ports and the lockup latches of the scan chains.
 set file [open $reports/worst_paths.txt w]
-foreach {title from} [list "all endpoints" {} "paths from registers" [list -from [all_registers -clock_pins]]] {
+foreach {title from} [list "all endpoints" {} "paths from flops and macros" [list -from [all_registers -edge_triggered -clock_pins]]] {
   puts $file $title
   puts $file [format "%9s %9s %6s  %s" slack delay levels "start -> end"]
   foreach path_end [find_timing_paths -path_delay max {*}$from -group_path_count 25 -endpoint_path_count 1 -sort_by_slack] {

@@ -128,24 +128,21 @@ proc output_net {inst} {
 }
 
 # A lockup latch takes its data from a flop's QN or a partition's scan_out, and its clock from that source's clock pin.
-proc add_lockup {name source net chain} {
+# It stands at the destination, so the long hop to it runs while the latch is still closed.
+proc add_lockup {name source net chain location} {
   set block [ord::get_db_block]
   if {[[$source getMaster] isBlock]} {
-    set output [$source findITerm "scan_out\[$chain\]"]
-    set data [$output getNet]
+    set data [[$source findITerm "scan_out\[$chain\]"] getNet]
     set clock [[$source findITerm clk] getNet]
-    set x [[$output getBBox] xMin]
-    set y [[$output getBBox] yMin]
   } else {
     set data [output_net $source]
     set clock [[$source findITerm CLK] getNet]
-    lassign [$source getLocation] x y
   }
   set latch [odb::dbInst_create $block $::latch_master $name]
   [$latch findITerm D] connect $data
   [$latch findITerm CLK] connect $clock
   [$latch findITerm Q] connect $net
-  $latch setLocation $x $y
+  $latch setLocation {*}$location
   $latch setPlacementStatus PLACED
   return $latch
 }
@@ -192,6 +189,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
     }
   }
 
+  # Stitch in order
   set scan_in [$block findBTerm "scan_in\[$i\]"]
   if {$scan_in eq "NULL"} {
     error "no scan_in\[$i\] port"
@@ -207,7 +205,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
     if {$previous ne {} && [dict get $previous domain] ne [dict get $element domain]} {
       set name scan_lockup_${i}_[llength $lockups]
       set feed [new_net ${name}_q]
-      add_lockup $name [dict get $previous inst] $feed $i
+      add_lockup $name [dict get $previous inst] $feed $i [list [dict get $element x] [dict get $element y]]
       lappend lockups "$name ([dict get $previous domain] to [dict get $element domain])"
     }
     [dict get $element scan_input] connect $feed
@@ -240,13 +238,14 @@ for {set i 0} {$i < $chain_count} {incr i} {
       set net [new_net ${name}_q]
       set entry [$partition findITerm "scan_in\[$i\]"]
       $entry disconnect
-      add_lockup $name $source $net $i
+      add_lockup $name $source $net $i [list [[$entry getBBox] xMin] [[$entry getBBox] yMin]]
       $entry connect $net
       lappend lockups $name
       set source $partition
     }
   }
 
+  # Report line
   set first [string map {\\ {}} [dict get [lindex $chain 0] name]]
   set last [string map {\\ {}} [dict get [lindex $chain end] name]]
   lappend report [list $i [llength $chain] $first $last [expr {$lockups eq {} ? "none" : [join $lockups {, }]}]]
@@ -310,6 +309,7 @@ proc enable_sinks {net} {
   return $sinks
 }
 
+# Tree from the port down
 set enable [$block findNet scan_en]
 set sinks [enable_sinks $enable]
 set leaves [llength $sinks]

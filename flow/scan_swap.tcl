@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
 
 # FLOP SWAP
 # SDFHx1 and SDFLx1 keep the D, CLK and QN pins of DFFHQNx1 and DFFLQNx1, so only SE and SI are new. SI stays open until the
-# chains are stitched after global placement.
+# chains are stitched after global placement. A new flop joins the placement group of the one it replaces.
 set swapped 0
 set muxed 0
 foreach inst [$block getInsts] {
@@ -33,12 +33,16 @@ foreach inst [$block getInsts] {
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block $scan_master $name]
   foreach pin {D CLK QN} {
     [$scan_flop findITerm $pin] connect [dict get $nets $pin]
   }
   [$scan_flop findITerm SE] connect $scan_enable
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   incr swapped
 }
 
@@ -63,6 +67,10 @@ foreach inst [$block getInsts] {
   [$mux findITerm Y] connect $mux_out
   [$inst findITerm D] disconnect
   [$inst findITerm D] connect $mux_out
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] addInst $inverter
+    [$inst getGroup] addInst $mux
+  }
   incr muxed
 }
 

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+# Clock-only constraints
 read_constraints $::env(SDC)
 estimate_parasitics -placement
 
