@@ -187,3 +187,41 @@ been run yet.
      - The packet is accepted, discarded through ``tlast`` and reported by a
        status beat with its tag and error 1.
      - testbench run errors
+
+Floorplan change of the partition
+---------------------------------
+
+The placement of the check-message macros was changed after the partition's first global route, and the change was
+reviewed in the same way, from the requirements, the specification, the RTL and the old route's reports, by a
+reviewer who had no part in it. F1 is the fault that the change fixes. F2 and F3 were found by the review and are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Each lane group's three message macros, one address range each, stood stacked in three rows. Every pair of
+       columns then sent 512 bus nets (read data of the upper row, write data) through the middle row, against about
+       955 vertical tracks on M5 and M3, and the route of the tree database overflowed by 34,430, 86% of it there.
+     - serious
+     - The three macros stand side by side in one row, the groups in a snake through the rows. Only the two groups
+       that wrap cross between rows, with 256 nets each.
+     - global route of the partition (``runs/route_ldpc_core.rst``)
+   * - F2
+     - M6 is the only horizontal layer over the FIFO stack next to the spine edge (x 248 to 258 um), and 10.5% of the
+       old route's overflow lay there. The change leaves it in place.
+     - minor
+     - Open. A logic gap of about 10.8 um in the stack would give it M2 and M4.
+     - global route of the partition
+   * - F3
+     - The macro list of the floorplan script is sorted by the indices in the instance names, which the script does
+       not find in the escaped names, so the order is the netlist's. A netlist in another order would place the
+       groups wrongly without an error.
+     - minor
+     - Open: strip the escapes before matching and stop on an empty or repeated index.
+     - none yet

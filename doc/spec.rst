@@ -338,12 +338,25 @@ The 38 core macros cover 46,580 um2 (32 x 16.72 x 84, 4 x 8.36 x 28 and 2 x
 corresponds to an average cell of 0.135 um2. This is an estimate, to be
 replaced by the cell area of the first synthesis. The macros dominate, so
 33,000 cells would give only 307 um. The 32 macros of 256x128 stand in eleven
-columns of 16.72 um and three tiers of 84 um. Together with one column of small
+columns of 16.72 um and three rows of 84 um. Together with one column of small
 macros they take 192 um of the width and 252 um of the height.
 
 - SRAMs keep their pins on vertical edges (orientations N and FN only) and face
   their pin edges across logic channels.
-- Each group of 4 lanes sits beside its three message macros.
+- Each group of 4 lanes has three message macros, which hold one address range
+  each (``g_tier`` in the RTL) for the same lanes, and its read path selects
+  among them. The three stand side by side in one row of macros, so that the
+  read and write buses cross the row on M6 and leave M5 and M3 to the traffic
+  between the rows. Eight slots to a row take no whole number of groups of
+  three, so the groups follow a snake through the three rows (the lower row
+  west to east, the middle one east to west, the upper one west to east), and
+  each of the two groups that wrap has one macro directly above or below
+  another of its own. In six groups one macro faces a different channel from
+  the other two, two macro widths away.
+- Stacked by address range in three rows instead, every pair of columns sent
+  512 bus nets through the middle row, and global routing of the tree database
+  overflowed by 34,430 in all, 86% of it over the middle row
+  (``runs/route_ldpc_core.rst``).
 - Posterior banks, shifters, sequencer, FIFO and schedule macros stand in the
   band next to the spine edge, which carries all 448 partition ports.
 - Macros block M1 to M4, so buses cross them on M5 and M6.

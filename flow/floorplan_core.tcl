@@ -39,10 +39,27 @@ if {[llength $message] != 24 || [llength $posterior] != 8 || [llength $fifo] != 
   error "expected 24 message, 8 posterior, 4 FIFO and 2 schedule macros"
 }
 
-# Message macro m of each tier holds lanes 4m to 4m+3, so column m carries one lane group in all three tiers.
+# A lane group's three message macros hold one address range each (g_tier) for the same four lanes (g_column), and its
+# read path selects among all three. They stand side by side in one row of macros, so that the read and write buses
+# run across the macros on M6, which the vertical traffic leaves free, rather than through the other rows on M5 and M3.
+# Three macros to a group do not divide eight slots to a row, so the groups are laid in a snake: the row above
+# continues where the row below ended, and each of the two groups that wrap has one macro directly above or below
+# another of its own. Stacked by address instead, the three macros of a group stood in three rows, and global routing
+# overflowed by 34,430 in all, 86% of it over the middle row.
+set sequence {}
+for {set m 0} {$m < 8} {incr m} {
+  for {set t 0} {$t < 3} {incr t} {
+    lappend sequence [lindex $message [expr {8 * $t + $m}]]
+  }
+}
+set rows {}
+for {set r 0} {$r < 3} {incr r} {
+  set row [lrange $sequence [expr {8 * $r}] [expr {8 * $r + 7}]]
+  lappend rows [expr {$r % 2 ? [lreverse $row] : $row}]
+}
 set columns {}
 for {set m 0} {$m < 8} {incr m} {
-  lappend columns [list [lindex $message $m] [lindex $message [expr {8 + $m}]] [lindex $message [expr {16 + $m}]]]
+  lappend columns [list [lindex $rows 0 $m] [lindex $rows 1 $m] [lindex $rows 2 $m]]
 }
 
 # Banks 0 to 2 face each other across one channel. Bank 3 stands in the third column in the two southern tiers, next to

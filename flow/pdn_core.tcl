@@ -7,12 +7,36 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # STANDARD CELL GRID
-# The 5.4 um strap pitch keeps the M2 rail and M5 strap drops near 1 mV at 1.5 W/mm2, inside the 0.5% share of the partition.
+# The drop inside the partition is set by single cells of up to 60 uW (clock gates, tie cells and large buffers before
+# the clock tree) on the 0.018 um rails, which carry 28 ohm/um with M1 and M2 together. The 2.7 um M5 pitch keeps every
+# cell within 1.35 um of a via stack.
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# ROW END STRAPS
+# Rows that end against a macro halo would otherwise be fed from a strap up to 2.7 um in from their end, so one more M5
+# pair stands over the endcaps at each such end. The first strap's centre sits 0.08 um inside a west end and 0.272 um
+# inside an east end, which keeps the 0.312 um pair over the row.
+set core_box [$block getCoreArea]
+set row_ends {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] > [$core_box xMin]} {
+    dict set row_ends [expr {[$box xMin] + round(0.08 * $dbu)}] west
+  }
+  if {[$box xMax] < [$core_box xMax]} {
+    dict set row_ends [expr {[$box xMax] - round(0.272 * $dbu)}] east
+  }
+}
+foreach x [lsort -integer [dict keys $row_ends]] {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -number_of_straps 1 \
+    -offset [expr {($x - [$core_box xMin]) / double($dbu)}]
+}
+puts "Row end strap pairs: [dict size $row_ends]"
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -32,5 +56,40 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+
+# SUPPLY PINS
+# Each M6 strap becomes a row of 10.8 um pin pieces. An IR analysis at the top draws an instance's current from the
+# centre of every pin shape, so whole-strap pins would load the partition's centre line alone. Pieces no longer than the
+# top's M7 pitch spread the draw along every strap.
+set piece [expr {round(10.8 * $dbu)}]
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  foreach bpin [$bterm getBPins] {
+    set status [$bpin getPlacementStatus]
+    set straps {}
+    foreach box [$bpin getBoxes] {
+      lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+    set pin [odb::dbBPin_create $bterm]
+    $pin setPlacementStatus $status
+    set pieces 0
+    foreach strap $straps {
+      lassign $strap layer x0 y0 x1 y1
+      if {$x1 - $x0 >= $y1 - $y0} {
+        for {set x $x0} {$x < $x1} {incr x $piece} {
+          odb::dbBox_create $pin $layer $x $y0 [expr {min($x + $piece, $x1)}] $y1
+          incr pieces
+        }
+      } else {
+        for {set y $y0} {$y < $y1} {incr y $piece} {
+          odb::dbBox_create $pin $layer $x0 $y $x1 [expr {min($y + $piece, $y1)}]
+          incr pieces
+        }
+      }
+    }
+    puts "$name pins: [llength $straps] straps in $pieces pieces"
+  }
+}
 
 write_db $::env(OUTPUT)

@@ -3,8 +3,13 @@ read_constraints $::env(SDC)
 set reports $::env(REPORT_DIR)
 
 # DESIGN REPAIR
+# The clock port's net is left to the tree builder. The two buffers that it still carries come from the timing-driven
+# global placement (runs/route_ldpc_core.rst).
 estimate_parasitics -placement
+set clock_port_nets [get_nets [[[$block findBTerm clk] getNet] getName]]
+set_dont_touch $clock_port_nets
 repair_design
+unset_dont_touch $clock_port_nets
 global_connect
 
 # LEGALIZATION
