@@ -44,6 +44,9 @@ if [ $failed -ne 0 ]; then
   exit 1
 fi
 
+# The top's sign-off reads the bump list from its committed copy, which must match the one that its grid was built with.
+step bump_list cmp signoff/ldpc_cluster.bumps.toml build/ldpc_cluster/bumps.toml
+
 # SIGN-OFF COMMAND
 step ldpc_core verdict signoff/ldpc_core.toml build/signoff/ldpc_core
 step ldpc_cluster verdict signoff/ldpc_cluster.toml build/signoff/ldpc_cluster

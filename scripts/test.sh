@@ -58,7 +58,8 @@ step core_views make ldpc_core-views
 step core_scan_shift core_scan_shift
 step fourstate scripts/fourstate.sh
 step core_early signoff run signoff/ldpc_core.toml --early build/ldpc_core/place/ldpc_core.odb --out build/signoff/ci_core_early
-step cluster_early signoff run signoff/ldpc_cluster.toml --early build/ldpc_cluster/synth/ldpc_cluster.v --out build/signoff/ci_cluster_early
+step cluster_early signoff run signoff/ldpc_cluster.toml -D core_views=views --early build/ldpc_cluster/synth/ldpc_cluster.v \
+  --out build/signoff/ci_cluster_early
 
 wait $bench_job
 read -r bench_passed bench_failed bench_names < "$log/bench.result"

@@ -1,4 +1,9 @@
-include = "signoff/ldpc_cluster.limits.toml"
+include = ["signoff/ldpc_cluster.limits.toml", "signoff/ldpc_cluster.bumps.toml"]
+
+# The partition's views: those of its routed database (final_views). An early run before the partition is routed
+# takes those of its placed database with -D core_views=views.
+[vars]
+core_views = "final_views"
 design = "design.json"
 patience = 4
 
@@ -7,12 +12,12 @@ synth = "build/ldpc_cluster/synth/ldpc_cluster.v"
 odb = "build/ldpc_cluster/final/ldpc_cluster.odb"
 gds = "build/ldpc_cluster/final/ldpc_cluster.gds"
 
-# The partition is hardened once; its views come from its own placed and routed database.
+# The partition is hardened once; its views come from its own database.
 [[macro]]
 name = "ldpc_core"
-lef = "build/ldpc_core/views/ldpc_core.lef"
+lef = "build/ldpc_core/$core_views/ldpc_core.lef"
 gds = "build/ldpc_core/final/ldpc_core.gds"
-lib = { slow = "build/ldpc_core/views/ldpc_core_ss.lib", typical = "build/ldpc_core/views/ldpc_core_tt.lib", fast = "build/ldpc_core/views/ldpc_core_ff.lib" }
+lib = { slow = "build/ldpc_core/$core_views/ldpc_core_ss.lib", typical = "build/ldpc_core/$core_views/ldpc_core_tt.lib", fast = "build/ldpc_core/$core_views/ldpc_core_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
