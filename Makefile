@@ -154,13 +154,18 @@ build/ldpc_core/views/inputs.sha256: build/ldpc_core/place/ldpc_core.odb flow/vi
   constraints/ldpc_core/views.sdc FORCE
 	$(call stamp,$(call openroad_settings,ldpc_core))
 
-build/ldpc_core/views/ldpc_core.lef: build/ldpc_core/views/inputs.sha256
-	@echo "views ldpc_core"
+# $(1): database, $(2): its SPEF (empty for an estimate), $(3): script. The views go beside the target.
+define partition_views
 	@for corner in SS TT FF; do \
-	  $(call openroad_env,ldpc_core) INPUT=build/ldpc_core/place/ldpc_core.odb SDC=constraints/ldpc_core/views.sdc \
-	    CORNER=$$corner VIEW_DIR=$(@D) $(openroad) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 \
+	  $(call openroad_env,ldpc_core) INPUT=$(1) SDC=constraints/ldpc_core/views.sdc SPEF=$(2) \
+	    CORNER=$$corner VIEW_DIR=$(@D) $(openroad) $(3) > $(@D)/views_$$corner.log 2>&1 \
 	    || { tail -n 30 $(@D)/views_$$corner.log; exit 1; }; \
 	done
+endef
+
+build/ldpc_core/views/ldpc_core.lef: build/ldpc_core/views/inputs.sha256
+	@echo "views ldpc_core"
+	$(call partition_views,build/ldpc_core/place/ldpc_core.odb,,flow/views.tcl)
 
 build/ldpc_core/views/ldpc_core_ss.lib build/ldpc_core/views/ldpc_core_tt.lib build/ldpc_core/views/ldpc_core_ff.lib: build/ldpc_core/views/ldpc_core.lef
 
@@ -185,8 +190,11 @@ ldpc_core_top_layer := M6
 ldpc_core_route_libs :=
 ldpc_core_route_libs_fast :=
 ldpc_cluster_top_layer := M7
-ldpc_cluster_route_libs := build/ldpc_core/final_views/ldpc_core_ss.lib
-ldpc_cluster_route_libs_fast := build/ldpc_core/final_views/ldpc_core_ff.lib
+# CORE_VIEWS=cts_views takes the partition's views from its tree database instead of its routed one, so that the top
+# can be carried through its back end while the partition is routed; the top is then balanced to estimated latencies.
+CORE_VIEWS ?= final_views
+ldpc_cluster_route_libs := build/ldpc_core/$(CORE_VIEWS)/ldpc_core_ss.lib
+ldpc_cluster_route_libs_fast := build/ldpc_core/$(CORE_VIEWS)/ldpc_core_ff.lib
 
 backend_env = $(call openroad_env,$(1)) BLOCK_LIBS="$($(1)_route_libs)" BLOCK_LIBS_FAST="$($(1)_route_libs_fast)" \
   CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) HOLD_MARGIN=$(HOLD_MARGIN) REPAIR_TNS=$(REPAIR_TNS) \
@@ -268,11 +276,7 @@ build/ldpc_core/final_views/inputs.sha256: build/ldpc_core/final/ldpc_core.odb f
 
 build/ldpc_core/final_views/ldpc_core.lef: build/ldpc_core/final_views/inputs.sha256
 	@echo "final views ldpc_core"
-	@for corner in SS TT FF; do \
-	  $(call openroad_env,ldpc_core) INPUT=build/ldpc_core/final/ldpc_core.odb SDC=constraints/ldpc_core/views.sdc \
-	    SPEF=build/ldpc_core/final/ldpc_core.spef CORNER=$$corner VIEW_DIR=$(@D) $(openroad) flow/final_views.tcl \
-	    > $(@D)/views_$$corner.log 2>&1 || { tail -n 30 $(@D)/views_$$corner.log; exit 1; }; \
-	done
+	$(call partition_views,build/ldpc_core/final/ldpc_core.odb,build/ldpc_core/final/ldpc_core.spef,flow/final_views.tcl)
 	@cp build/ldpc_core/final/ldpc_core.v build/ldpc_core/final/ldpc_core.spef $(@D)/
 	@echo "final views ldpc_core done"
 
@@ -280,6 +284,21 @@ build/ldpc_core/final_views/ldpc_core_ss.lib build/ldpc_core/final_views/ldpc_co
   build/ldpc_core/final_views/ldpc_core_ff.lib: build/ldpc_core/final_views/ldpc_core.lef
 
 ldpc_core-final_views: build/ldpc_core/final_views/ldpc_core.lef
+
+# Partition views of the tree database, with placement parasitics (CORE_VIEWS=cts_views)
+build/ldpc_core/cts_views/inputs.sha256: build/ldpc_core/cts/ldpc_core.odb flow/final_views.tcl flow/setup.tcl \
+  constraints/ldpc_core/views.sdc FORCE
+	$(call stamp,$(call openroad_settings,ldpc_core))
+
+build/ldpc_core/cts_views/ldpc_core.lef: build/ldpc_core/cts_views/inputs.sha256
+	@echo "tree views ldpc_core"
+	$(call partition_views,build/ldpc_core/cts/ldpc_core.odb,,flow/final_views.tcl)
+	@echo "tree views ldpc_core done"
+
+build/ldpc_core/cts_views/ldpc_core_ss.lib build/ldpc_core/cts_views/ldpc_core_tt.lib \
+  build/ldpc_core/cts_views/ldpc_core_ff.lib: build/ldpc_core/cts_views/ldpc_core.lef
+
+ldpc_core-cts_views: build/ldpc_core/cts_views/ldpc_core.lef
 
 # Top views for chip integration, beside the top's final database
 # Their SDC holds only the top's clocks, taken from the flow SDC, for the reason given for the partition's views.
@@ -335,6 +354,8 @@ help:
 	@echo "make LEVEL-final            final database, DEF, netlists, SPEF, SDC per mode, timing reports and GDS"
 	@echo "make final                  both levels to GDS"
 	@echo "make ldpc_core-final_views  abstract LEF and SS, TT and FF timing models of the routed partition"
+	@echo "make ldpc_core-cts_views    the same from the partition's tree database; CORE_VIEWS=cts_views makes the"
+	@echo "                            top's back end use them while the partition is routed"
 	@echo "make handoff                GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
 	@echo "make test                   the checks that gate a landing (scripts/test.sh)"
 	@echo "make signoff                both levels to GDS, the sign-off command and the project checks (scripts/signoff.sh)"
@@ -348,7 +369,7 @@ clean:
 FORCE:
 
 .PHONY: help clean synth place FORCE ldpc_core-views $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(level)-$(stage)))
-.PHONY: final handoff ldpc_core-final_views $(foreach level,$(LEVELS),$(foreach stage,$(BACKEND_STAGES) final,$(level)-$(stage)))
+.PHONY: final handoff ldpc_core-final_views ldpc_core-cts_views $(foreach level,$(LEVELS),$(foreach stage,$(BACKEND_STAGES) final,$(level)-$(stage)))
 .DELETE_ON_ERROR:
 
 # CHECKS

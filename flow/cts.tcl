@@ -32,6 +32,29 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# DELAY BUFFERS
+# The tree builder balances the ungated registers against the clock gates' subtrees with chains of delay buffers. In
+# the partition it put 27 of them on the ungated branch, which then arrived 160 ps after the gated registers at FF
+# (the input port registers 170 ps after the mean), and hold repair stopped at its buffer limit. The chains are
+# bypassed: on the same tree that took setup from -275.7 to -129.5 ps and hold from -242.5 to -171.6 ps at SS.
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr bypassed
+  }
+}
+puts "Delay buffers bypassed: $bypassed"
+
 # SRAMS ON THE REGISTER TREE
 # Hung on the nearest leaf, the SRAMs were clocked 150 ps after the registers that write them, and hold repair faced
 # 8,267 endpoints. Hung straight on upper nets of the tree, their load slowed whole branches. So each SRAM gets a clock
@@ -142,6 +165,9 @@ report_scenes $reports/tree_only.txt
 detailed_placement
 check_placement -verbose
 
+# The tree before timing repair is kept beside the stage's reports, for study of the tree alone.
+write_db $reports/tree.odb
+
 # PORT BUDGETS
 # The SDC is read again with the tree built, so each port delay counts from the registers' mean arrival.
 set ::clock_tree_built 1
@@ -153,7 +179,9 @@ estimate_parasitics -placement
 report_scenes $reports/pre_repair.txt
 repair_design
 repair_timing -setup -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(REPAIR_ITERATIONS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+# At a buffer share of 20% the repair of the partition stopped (RSZ-0060) after 16,942 buffers, with the input port
+# registers' paths still 217 ps short, so the share is raised to carry the database on; see runs/route_ldpc_core.rst.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
 detailed_placement
 optimize_mirroring
 check_placement -verbose

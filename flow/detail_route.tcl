@@ -9,8 +9,10 @@ if {![grt::have_routes]} {
 # DRT_END_ITERATION caps the search and repair passes (the router's default is 64) on a database that global routing
 # left congested.
 set iteration_limit [expr {$::env(DRT_END_ITERATION) ne "" ? [list -droute_end_iter $::env(DRT_END_ITERATION)] : {}}]
+# The layers are those of the global route; this router takes them from set_routing_layers (DRT-0510).
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M2-$::env(TOP_LAYER)
 detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log \
-  -top_routing_layer $::env(TOP_LAYER) -drc_report_iter_step 10 -verbose 1 {*}$iteration_limit
+  -drc_report_iter_step 10 -verbose 1 {*}$iteration_limit
 
 # Remaining violations are counted from the router's last report.
 set violations 0

@@ -1,7 +1,15 @@
 source [file dirname [info script]]/setup.tcl
-read_spef $::env(SPEF)
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# Parasitics: the routed database's SPEF, or, for views of the tree database (no SPEF given), the placement estimate
+# with the clock wires on M5 as the tree stage took them.
+if {$::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # One corner is loaded in this session, so the model's clock-to-output is that corner's own.
 set suffix [string tolower $corner]

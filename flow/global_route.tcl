@@ -6,10 +6,11 @@ set_wire_rc -clock -layer M5
 set reports $::env(REPORT_DIR)
 
 # ROUTING LAYERS
-# Signals stay at or below the level's top layer, and M8 and M9 carry only the top's power grid. Clock nets start on
-# M4, above the pin layers.
+# Signals stay at or below the level's top layer, and M8 and M9 carry only the top's power grid. Clock nets take the
+# same layers: held to M4 and above, with their spacing rules, they stopped the partition's global route at once with
+# GRT-0229 (one edge in a logic channel at over 100 times its capacity).
 set top_layer $::env(TOP_LAYER)
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 
 # The macros block M1 to M4, so every route across a tier runs on M5, or on M3 in the channels. At the stock 0.25 on
 # every layer the placed partition overflowed by 101,000 on those two layers with M4 and M6 at 16% use, so the vertical
@@ -19,11 +20,10 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENT) {
 }
 
 # GLOBAL ROUTE
-# A route that keeps overflow stops the stage, unless ALLOW_CONGESTION is set to carry a known-congested database on
-# to detailed routing for its views and hand-off. That route takes one pass of rip-up, since further passes drop the
-# clock nets' spacing rules a few at a time and start again (five rounds took 25 minutes).
+# A route that keeps overflow stops the stage, unless ALLOW_CONGESTION is set to carry the database on to detailed
+# routing. The second floorplan of the partition kept 10 after 20 passes, which detailed routing takes up.
 pin_access
-set congestion [expr {$::env(ALLOW_CONGESTION) ? {-congestion_iterations 1 -allow_congestion} : {-congestion_iterations 20}}]
+set congestion [list -congestion_iterations 20 {*}[expr {$::env(ALLOW_CONGESTION) ? "-allow_congestion" : ""}]]
 global_route {*}$congestion -congestion_report_file $reports/congestion.rpt -verbose
 
 # DESIGN REPAIR
@@ -37,7 +37,14 @@ global_route -end_incremental {*}[lrange $congestion 2 end] -congestion_report_f
 # TIMING REPAIR
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(REPAIR_ITERATIONS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+# Hold was repaired at the tree. On a route that keeps overflow, hold repair found 2,192 endpoints and made no
+# recorded progress in 30 minutes, so there it is skipped. A repair that reaches its buffer limit (RSZ-0060) keeps the
+# buffers it inserted. The misses left stand in the stage's timing report.
+if {!$::env(ALLOW_CONGESTION)} {
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20} message]} {
+    puts "WARNING: hold repair stopped: $message"
+  }
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}[lrange $congestion 2 end] -congestion_report_file $reports/congestion_repair_timing.rpt
