@@ -257,9 +257,9 @@ build/$(1)/final/$(1).gds: build/$(1)/final/$(1).odb $$($(1)_block_gds)
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $$(@D)/klayout.lyt --lef-files $$(call gds_lefs,$(1)) --reference-dir $$(@D)
 	@GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(1) -rd in_def=$$(@D)/$(1).def \
-	  -rd in_files="$$(call gds_files,$(1))" -rd seal_file="" -rd out_file=$$@.new -rd tech_file=$$(@D)/klayout.lyt \
+	  -rd in_files="$$(call gds_files,$(1))" -rd seal_file="" -rd out_file=$$(@D)/$(1).new.gds -rd tech_file=$$(@D)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $$(@D)/gds.log 2>&1 || { tail -n 30 $$(@D)/gds.log; exit 1; }
-	@mv $$@.new $$@
+	@mv $$(@D)/$(1).new.gds $$@
 	@echo "gds $(1) done"
 
 $(foreach stage,$(BACKEND_STAGES),$(1)-$(stage)): $(1)-%: build/$(1)/%/$(1).odb
