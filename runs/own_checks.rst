@@ -39,6 +39,11 @@ figure below comes from the placed databases of this commit's flow and is an est
      - estimate (placement parasitics, ideal clocks): setup -3.9 ps at SS in ``func``, ``capture`` and ``bist``,
        +223 ps in ``shift``; hold -6.4 ps at SS and -8.7 ps at FF in every mode, before any hold repair
      - a missing partition SPEF
+   * - bump list (``scripts/signoff.sh``, step ``bump_list``)
+     - the committed ``signoff/ldpc_cluster.bumps.toml``, which the top's sign-off reads as its IR feed points, equals
+       the list that the top's grid stage writes (``cmp``)
+     - equal on the top's second placement
+     - a copy with one feed point moved by 1 um (``differ: byte 243, line 5``)
    * - ``scripts/ir_check.sh``
      - static IR per rail at 1.25 times the larger of decode on all cores and BIST on all 160 macros, fed from the
        bumps at the top and the partition's pins in the core

@@ -117,14 +117,163 @@ flag. With global-route parasitics the repairs gave:
 Hold repair then found 2,192 endpoints and made no recorded progress in 30 minutes, so the run was stopped and the
 stage has no checkpoint. Detailed routing, the final database, GDS and the routed views have not run.
 
+Second floorplan: each group's message macros in one row
+--------------------------------------------------------
+
+Cause, from the first route's congestion report: each lane group's three message macros, one address range each,
+stood in the three rows of one column, so each pair of columns sent 512 bus nets (the upper row's read data and the
+write data) through the middle row, against about 955 vertical tracks on M5 and M3 there. 86% of the listed overflow
+lay over the middle row. The message macros of a group now stand side by side in one row, the groups in a snake
+through the rows (``flow/floorplan_core.tcl``), so that the buses run across the row on M6. The same rebuild took the
+reworked power grid of ``power_grid.rst`` into ``flow/pdn_core.tcl`` and ``flow/pdn_cluster.tcl``. The change was
+reviewed as the plan was (``doc/design_review.rst``, F1 to F3).
+
+The placed partition (``make ldpc_core-place``): 321.84 um square, 53.7% of the core with macros, setup +1.4 ps at SS
+(flow SDC, ideal clocks), 66,038 cells; ``scripts/check_floorplan.tcl`` 16 of 16. One pass of global routing on the
+placed database with the flow's layer adjustments (0.05 on M3 and M5, 0.25 elsewhere, M2 to M6):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1518423        315736           20.79%             1 /  0 / 77
+   M3             2317947        644372           27.80%             0 /  6 / 47
+   M4             1458520        163439           11.21%             3 /  0 / 321
+   M5             2188768        292187           13.35%             0 /  4 / 120
+   M6             1679119        287742           17.14%             2 /  1 / 41
+   Total          9162777       1703476           18.59%             6 / 11 / 606
+
+Total wire 1,116,847 um. One pass with the same adjustments on the first floorplan's tree database overflowed by
+34,430; the two databases differ by the tree and its hold buffers, so the comparison is of order, not exact. What is
+left lies horizontally over the FIFO stack next to the spine edge (x 240 to 260 um, y 20 to 100 um), open as F2.
+
+Clock tree of the second floorplan
+----------------------------------
+
+With the tree built as before, the tree builder put 27 delay buffers on the ungated branch. The ungated registers
+then arrived about 160 ps after the gated ones at FF, and the input port registers (``llr_data_q``) at 512 ps against
+the mean reference of 350 ps, which the port budgets count from. Before repair: setup -275.7 ps, hold -242.5 ps at SS
+and -206.1 ps at FF (TNS -140,257 and -290,800). Hold repair reached its limit of 20% of the instances after 16,942
+buffers (RSZ-0060) with -217.1 ps left on ``llr_data_q``, and the stage stopped.
+
+``clock_tree_synthesis -delay_buffer_derate 0`` gave the same tree. Bypassing the delay buffers on the tree's database
+(``flow/cts.tcl`` now does so after the tree is built) gave, read on the same database: register mean 603.8 ps,
+ungated 558.0, gated 615.7, ``llr_data_q`` 605.6, the other port registers 528 to 538 ps; setup -129.5 ps, hold
+-171.6 ps at SS and -125.9 ps at FF.
+
+A second trial hung the SRAMs and the late port registers on the tree at its buffers' input pins, chosen by the
+arrival at the pin, and moved each new buffer once more by its remaining excess. Near the SRAMs the only pins early
+enough were those of the third level, up to 274 um away, and hold before repair grew to TNS -253,177 at SS and
+-436,712 at FF. It was not taken.
+
+.. list-table:: Partition tree of the second floorplan (``make ldpc_core-cts``, flow SDC)
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS / TNS at SS
+     - Hold WNS / TNS at SS
+     - Hold WNS / TNS at FF
+   * - delay buffers bypassed, before repair
+     - -122.4 / -13,669
+     - -183.7 / -69,109
+     - -127.0 / -89,468
+   * - after repair (7,670 hold buffers, 789 s)
+     - -13.8 / -34.1
+     - -114.1 / -6,556
+     - -92.4 / -13,476
+
+Register arrivals before repair: mean 588.1 ps, latency 418.6 to 726.4 ps (308 ps). The SRAM clock buffers stand
+a median 53 um and at most 198 um from their pins. The worst hold paths left run from the FIFO's registers
+(``u_vfifo``, ungated) into gated registers of ``u_cn_lanes``. The clock port's net still carries two buffers
+(``wire15057``, ``wire15056``, 60 ps at FF), which the timing-driven global placement keeps; the flow holds the net
+out of the placement stage's repair only.
+
+Global route of the second floorplan
+------------------------------------
+
+The first start stopped at once with GRT-0229 (a vertical edge in logic channel B of the middle row used 2,604 tracks
+against a limit of 100 times its capacity). One pass on the tree database reproduced it with the clock nets held to M4
+and above; with their spacing rules removed it routed (overflow 1,484), and with the clock nets on the signal layers
+M2 to M6 it routed with an overflow of 376. The clock nets now take the signal layers. With 20 passes the route kept
+an overflow of 10 (M4 1, M5 7, M6 2), which stops the stage, so it was run with ``ALLOW_CONGESTION=1`` (the same 20
+passes, the overflow let through to detailed routing, hold repair skipped), 2,537 s.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1518762        388654           25.59%             0 /  0 /  0
+   M3             2317947        755713           32.60%             0 /  0 /  0
+   M4             1458520        195822           13.43%             1 /  0 /  1
+   M5             2188768        299061           13.66%             0 /  1 /  7
+   M6             1679119        278063           16.56%             1 /  0 /  2
+   Total          9163116       1917313           20.92%             2 /  1 / 10
+
+Total wire 1,274,088 um on 86,962 nets. Repair of slew inserted 372 buffers, and setup repair took 1,107 endpoints to
+a few. No antenna violation (the kit has no antenna rules).
+
+.. list-table:: Global route of the second floorplan (flow SDC, global-route parasitics)
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS / TNS at SS
+     - Hold WNS / TNS at SS
+     - Hold WNS / TNS at FF
+   * - after setup repair, no hold repair
+     - -70.5 / -173.8
+     - -219.1 / -28,128
+     - -206.6 / -52,326
+
+The worst setup path runs from ``u_layer_seq/forward_up`` into ``u_cn_lanes/posterior``, the next from the FIFO
+macro into ``u_syndrome.failed``.
+
+Detailed route of the second floorplan
+--------------------------------------
+
+The first start stopped at once: this router takes its layers from ``set_routing_layers`` (DRT-0510), which
+``flow/detail_route.tcl`` now gives it. A run with up to 20 passes left 40,309 violations after the first pass (38.6
+minutes, 24 GB, with the CI run beside it) and was stopped, since it could not end in this session; a run of the top
+beside it was killed for lack of memory (about 30 GB). The partition was then routed with ``DRT_END_ITERATION=1``,
+which the router takes as passes 0 and 1 (4,070 s, 8 threads):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 9397.
+
+.. list-table:: Violations left after two passes, by type and by layer
+   :header-rows: 1
+
+   * - Type
+     - Count
+   * - Metal Spacing
+     - 3,389
+   * - Lef58EolKeepOut
+     - 3,073
+   * - Short
+     - 1,440
+   * - Lef58SpacingEndOfLine
+     - 722
+   * - Recheck
+     - 388
+   * - Lef58CutSpacingTable
+     - 354
+   * - Cut Short
+     - 31
+
+By layer: M3 4,907, M2 3,247, M4 574, M5 208, V3 179, V5 98. The count fell from 40,309 to 9,397 in the second pass,
+so further passes are expected to take it down; they were not run. ``make ldpc_core-final`` then wrote the final
+database, netlists and SPEF (183 s); with the extracted parasitics the flow view reads setup -64.7 ps (TNS -465.7) at
+SS, hold -188.5 ps at SS and -180.3 ps at FF. The layout picture is ``ldpc_core_route.png``. Per mode (SS / FF, setup then hold WNS): ``func``, ``capture`` and
+``bist`` -64.7 / +125.5 and -188.5 / -180.3 ps; ``shift`` +7,659.4 / +7,768.6 and -96.5 / -108.2 ps. The GDS merge
+first stopped because KLayout takes the format from the file name (``ldpc_core.gds.new``); it now writes
+``ldpc_core.new.gds`` and renames it, and the partition's GDS was written. ``make ldpc_core-final_views`` then wrote its LEF and SS, TT and FF views, one
+corner a session (partition clock insertion 377.6 ps at SS, against 393.9 ps in the tree views that the top used).
+
 Open
 ----
 
-- The vertical overflow needs a floorplan change: wider channels or fewer tiers crossed by each lane group, or macro
-  pins turned to the horizontal channels. The denser M5 straps of ``power_grid.rst`` take another 5% of M5 and must
-  be judged with it.
-- Hold repair on global-route parasitics does not end in useful time at this size and congestion. It should be
-  bounded (iterations or buffer share), or hold left to the tree stage and a post-route ECO.
-- Clock skew of 282 ps against the sign-off bar for port registers (5% of the period from the mean), and hold on the
-  schedule inputs (-110 at SS).
-- Not run: sign-off, flat timing, IR drop.
+- Detailed routing: 9,397 violations after two passes; the full run (up to 20 passes) has not been made.
+- Hold after global routing: -219.1 ps at SS and -206.6 ps at FF before any hold repair at this stage; the flow has no
+  post-route ECO stage yet.
+- Clock: the clock port's net keeps two buffers from the timing-driven global placement; the tree's latency runs from
+  418.6 to 726.4 ps before repair; in the bypass trial the port registers other than ``llr_data_q`` arrived 66 to 76 ps
+  before the mean, against the sign-off bar for port registers.
+- The FIFO stack's horizontal crowding (``doc/design_review.rst``, F2).

@@ -89,6 +89,60 @@ routing.
      - 34,430 (M5 22,625, M3 9,386)
      - not run
      - congestion allowed; detailed route not started
+   * - second floorplan, message macros by group (``route_ldpc_core.rst``)
+     - ``ldpc_core``
+     - global placement, legalized; one global-route pass
+     - +1.4
+     - 0
+     - not run
+     - 606 (one pass, placed database)
+     - not run
+     - 321.84 um square, 53.7% with macros, 66,038 cells
+   * - second tree, delay buffers bypassed (``route_ldpc_core.rst``)
+     - ``ldpc_core``
+     - clock tree, repaired
+     - -13.8 (propagated clocks)
+     - -34.1
+     - -114.1 ps SS, -92.4 ps FF
+     - not run
+     - not run
+     - 7,670 hold buffers, 57% utilization
+   * - second global route (``route_ldpc_core.rst``)
+     - ``ldpc_core``
+     - global route, setup repaired
+     - -70.5
+     - -173.8
+     - -219.1 ps SS, -206.6 ps FF (no hold repair)
+     - 10 (M4 1, M5 7, M6 2)
+     - not run
+     - 1,274,088 um of wire
+   * - first tree, partition tree views (``route_ldpc_cluster.rst``)
+     - ``ldpc_cluster``
+     - clock tree, repaired
+     - -883.0 (estimate)
+     - -29,330
+     - -321.9 ps SS, -252.3 ps FF
+     - not run
+     - not run
+     - 816 ps skew before repair, 21,882 hold buffers
+   * - first global route (``route_ldpc_cluster.rst``)
+     - ``ldpc_cluster``
+     - global route, setup repaired
+     - -822.6 (estimate)
+     - -38,770
+     - -414.6 ps SS, -335.2 ps FF (no hold repair)
+     - 0
+     - not run
+     - 943.92 x 673.92 um, 70% with the partitions
+   * - second detailed route, two passes (``route_ldpc_core.rst``)
+     - ``ldpc_core``
+     - detailed route, final database (extracted)
+     - -64.7
+     - -465.7
+     - -188.5 ps SS, -180.3 ps FF
+     - 10 at global route
+     - 9,397 (router, after two passes)
+     - 57% utilization
 
 Other records: ``model_cycles.rst`` (cycle model by cause), ``verification.rst`` (testbench, coverage and mutants),
 ``own_checks.rst`` (the project's own checks), ``power_grid.rst`` (grids against the IR targets).

@@ -12,35 +12,45 @@ The design is specified in `doc/spec.rst` and `doc/interface.rst`; `doc/design_r
 
 ## Status
 
-The RTL of both levels is complete and passes its testbench. Both levels are placed with their scan chains, and the
-partition has been taken through its clock tree and global routing, neither of which has closed (hold, port-register
-skew and vertical overflow, `runs/route_ldpc_core.rst`). Detailed routing, GDS and the full sign-off run have not been
-done at either level, so the design is **not signed off**, and the RTL is not frozen. The figures below come from
-commit `31dcbb3` (runs named in the last column).
+The RTL of both levels is complete and passes its testbench. The partition's message macros were rearranged so that
+each lane group's three macros stand in one row (`runs/route_ldpc_core.rst`, `doc/design_review.rst` F1), which took
+the partition's global route from an overflow of 34,430 to 10. The partition has been detail-routed in two passes
+(9,397 router violations left) and written out as a final database and GDS; the top has been taken through its clock tree and
+global routing on the partition's tree views. No level has had a full sign-off run, hold and the top's clock tree are
+far from closed, so the design is **not signed off**, and the RTL is not frozen. The figures below come from the flow
+of this commit (`runs/runs.rst` names each run).
+
+![partition, routed in two passes](runs/ldpc_core_route.png)
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | BG1 iteration at Zc = 384, 32 lanes | at most 4,300 cycles | 4,067 (bench), 3,944 (model and core bench) | `runs/verification.rst`, `runs/model_cycles.rst` |
 | Full memory test | at most 25,000 cycles | 20,320 | `runs/verification.rst` |
-| Setup at SS, 1.0 GHz, `func` | slack at least 0 | placed partition -3.9 ps, placed top -2.6 ps (flow SDC, no clock tree); partition after its tree -21.8 ps, at global route -123.7 ps before repair | `runs/placement.rst`, `runs/route_ldpc_core.rst` |
-| Hold at SS and FF, every mode | slack at least 0 | partition after its tree -109.9 ps (SS), -94.2 ps (FF), flow view; flat estimate -6.4 and -8.7 ps before hold repair | `runs/route_ldpc_core.rst`, `runs/own_checks.rst` |
-| `shift`, `capture`, `bist` closed | slack at least 0 | flat estimate: `shift` setup +223 ps, `capture` and `bist` as `func` | `runs/own_checks.rst` |
-| Partition | square, 54% utilization | 319.68 um square, 55% placed | `runs/placement.rst` |
-| Block outline | 1.4:1, channels at most 12 um | 943.92 x 673.92 um (1.401), 10 um channels | `runs/placement.rst` |
-| Cells | 27,000 per core, 12,000 top (estimates) | 64,572 and 34,660 at synthesis | `runs/synthesis.rst` |
-| SLVT share | at most 28% | 0% (RVT and LVT only) | `runs/own_checks.rst` |
-| Scan | 8 chains a level, within 5% | 8 x 1,269 to 1,270 in the partition, 8 x 1,050 to 1,051 top segments (6,126 to 6,131 shift cycles a top chain) | `runs/own_checks.rst` |
-| Static IR drop | 0.5% partition, 2.5% top | estimates: 1.36% and 6.86% with the flow's grids; 0.36% and 1.76% with the reworked grids, which are not yet in the flow | `runs/power_grid.rst` |
+| Setup at SS, 1.0 GHz, `func` | slack at least 0 | partition -64.7 ps after two routing passes (flow SDC, extracted); top -822.6 ps at global route, on the partition's tree views (estimate) | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
+| Hold at SS and FF, every mode | slack at least 0 | partition -188.5 ps (SS), -180.3 ps (FF) after two routing passes, hold repaired at the tree only; top -414.6 and -335.2 ps (estimate) | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
+| `shift`, `capture`, `bist` closed | slack at least 0 | flat estimate on the first placement: `shift` setup +223 ps, `capture` and `bist` as `func`; not yet run on the routed levels | `runs/own_checks.rst` |
+| Partition | square, 54% utilization | 321.84 um square, 53.7% placed, 57% after the tree and hold buffers | `runs/route_ldpc_core.rst` |
+| Block outline | 1.4:1, channels at most 12 um | 943.92 x 673.92 um (1.401), 10 um channels | `runs/route_ldpc_cluster.rst` |
+| Cells | 27,000 per core, 12,000 top (estimates) | 64,572 and 34,660 at synthesis; 66,038 placed in the partition | `runs/synthesis.rst`, `runs/route_ldpc_core.rst` |
+| SLVT share | at most 28% | 0% (RVT and LVT only) | `runs/route_ldpc_core.rst` |
+| Scan | 8 chains a level, within 5% | 8 x 1,269 to 1,270 in the partition, 8 x 1,050 to 1,051 top segments (6,126 to 6,131 shift cycles a top chain) | `runs/own_checks.rst`, `runs/route_ldpc_core.rst` |
+| Static IR drop | 0.5% partition, 2.5% top | estimates on the first placement with the grids now in the flow: 0.36% and 1.76% | `runs/power_grid.rst` |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | `runs/verification.rst` |
 | Coverage | 90% lines and branches | 99.8% of lines, 99.8% of branches | `runs/verification.rst` |
 
 Open items are listed in `signoff/pending` and in the run records. The main ones:
 
-- The partition's global route overflows over its middle macro tier (34,430, vertical), which needs a floorplan
-  change, and its clock tree leaves 282 ps of skew and hold misses on the input port registers.
-- The top's back end waits for the routed partition's views. The early views, written from the placed partition,
-  give clock insertion from 0 to 3,216 ps and must be written with an ideal clock for the top's placement.
-- The reworked power grids of `runs/power_grid.rst` meet the IR targets in the estimate but are not yet in the flow.
+- The partition's detailed route: 9,397 violations after two passes (mostly M2 and M3 spacing and end-of-line); the
+  full run of up to 20 passes took over 24 GB and 38 minutes a pass. The top's detailed route needs about 30 GB and
+  was killed when run beside it.
+- Hold at both levels: the partition's tree leaves -114 ps at SS and no hold repair follows after routing; the top's
+  tree has 816 ps of skew, with four buffers on the clock port's net from the timing-driven global placement (two in
+  the partition), and took 21,882 hold buffers.
+- The top's back end so far rests on the partition's views of its tree database (`CORE_VIEWS=cts_views`); the
+  default flow takes the routed partition's views.
+- The FIFO stack next to the partition's spine edge crowds M6 (`doc/design_review.rst` F2), and the floorplan script
+  orders its macros by netlist order (F3).
+- Port registers against their mean clock arrival (sign-off bar) in both levels.
 
 ## Building and testing
 
@@ -58,11 +68,13 @@ package at case generation.
 `signoff run signoff/ldpc_cluster.toml --only lock,design,bench,coverage,mutants`, places the partition, checks its
 floorplan and scan targets (`scripts/check_floorplan.tcl`), shifts its chains (`scripts/scan_shift.sh`), runs the
 four-state reset simulation (`scripts/fourstate.sh`), and runs `signoff run --early` on the placed partition and the
-synthesized top.
+synthesized top. The top's configuration reads the partition's views from `build/ldpc_core/$core_views`, the routed
+ones by default; the early run passes `-D core_views=views`, the placed partition's.
 
 `make signoff` (`scripts/signoff.sh`) builds both levels to GDS and hand-off views, runs the sign-off command on each
-level, and then the project's own checks of `runs/own_checks.rst`. It takes hours and runs outside CI. It has not yet
-run to its end, since the levels do not route yet.
+level, and then the project's own checks of `runs/own_checks.rst`, after holding the committed bump list
+(`signoff/ldpc_cluster.bumps.toml`, the top's IR feed points) to the one that the top's grid stage writes. It takes
+hours and runs outside CI. It has not yet run to its end.
 
 ## Layout of the repository
 
