@@ -2,8 +2,8 @@ Project checks
 ==============
 
 These scripts cover what the sign-off command does not measure. Each exits non-zero on a miss and on anything it
-cannot read or run, and each was seen failing on a bad input, as listed. The levels are not routed yet, so every
-figure below comes from the placed databases of this commit's flow and is an estimate where it says so.
+cannot read or run, and each was seen failing on a bad input, as listed. The table gives the results on the placed
+databases, and an estimate where it says so. The routed levels follow below it.
 ``scripts/signoff.sh`` (``make signoff``) runs all of them after the sign-off command.
 
 .. list-table::
@@ -33,7 +33,8 @@ figure below comes from the placed databases of this commit's flow and is an est
        segment ending on a synchronizer's first stage, the top's ``scan_out`` gates), routing layers
      - core 16 of 16, top 29 of 29; SLVT 0%; 33 crossings at the top, all through lockup latches
      - a database with one scan input cut, one lockup latch bypassed, one wire moved to M7, one top gate with its
-       enable tied off
+       enable tied off; the top's placed database with ``scan_out_gate_2``'s input B moved to an undriven net
+       (``takes scan_en on 0 inputs``, 28 of 29)
    * - ``scripts/flat_timing.sh``
      - ``sta`` on both netlists, each core copy by its path, every mode at SS and FF, one session each
      - estimate (placement parasitics, ideal clocks): setup -3.9 ps at SS in ``func``, ``capture`` and ``bist``,
@@ -55,5 +56,34 @@ Before the top's ``scan_out`` ports were gated by ``scan_en``, the flat estimate
 ``func``, ``capture`` and ``bist``, on the path from ``u_core3`` to ``scan_out[2]`` against the 400 ps port budget.
 The gate holds those ports low outside shift, and the path is now timed only in ``shift``.
 
-Not run: none of the scripts has run on a routed database, and the BIST draw of the IR check has no bench activity
-(its logic power is OpenSTA's vectorless default). The four-state run starts from Icarus's all-X state only.
+Routed levels
+-------------
+
+The final databases of ``route_ldpc_core.rst`` (two routing passes) and ``route_ldpc_cluster.rst`` (nine passes, on
+the partition's tree views) were checked as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result on the final databases
+   * - ``scripts/check_floorplan.tcl STAGE=final``
+     - core 16 of 16 (83,495 cells, SLVT 0%, M6 highest signal layer); top 29 of 29 (70,543 cells, SLVT 0%, M7
+       highest signal layer, 8 chains of 1,050 to 1,051 top flops, 33 crossings through lockup latches)
+   * - ``scripts/scan_shift.sh`` on ``build/ldpc_core/final/ldpc_core.v``
+     - pass, 8 chains of 1,269 to 1,270 cycles with the netlist's polarity
+   * - ``scripts/scan_shift.sh --fast-flops`` on the top's final netlist
+     - not run
+   * - ``scripts/flat_timing.sh``
+     - not finished: the final netlists carry their filler cells, so each session linked 12,207,434 leaf instances
+       and reached 12.6 GB before its first report; it was stopped to make room for the sign-off runs
+   * - ``scripts/ir_check.sh``
+     - not run: it reads the instance power of the sign-off command's power check, which had not finished
+
+On the top's first final database the gate check failed on four of the eight ``scan_out`` gates: timing repair had
+swapped the AND2's inputs, so the chain came in on B and ``scan_en`` on A. The swap is legal, and the check now
+accepts the chain on either input with ``scan_en`` on exactly the other (the failing input above was rerun after that
+change).
+
+The BIST draw of the IR check has no bench activity (its logic power is OpenSTA's vectorless default). The
+four-state run starts from Icarus's all-X state only.

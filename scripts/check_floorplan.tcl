@@ -445,7 +445,8 @@ foreach name [dict keys $elements] {
 # CHAIN TRACE
 # From each scan_in port the chain is followed through buffers and hold cells to the one scan input that each
 # output feeds, until a scan_out port. A partition is entered at scan_in[i] and left at scan_out[i]. At the top the
-# trace also passes the A input of an AND2, and every sink carries the AND2 gates on its way for the gate check.
+# trace also passes either input of an AND2, since repair may swap them, and every sink carries the AND2 gates on its
+# way for the gate check.
 proc scan_sinks {net visited {gates {}}} {
   global scan_inputs level
   set sinks {}
@@ -460,11 +461,11 @@ proc scan_sinks {net visited {gates {}}} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[[$iterm getMTerm] getName] ne "A"} continue
+    set pin [[$iterm getMTerm] getName]
     set crossed $gates
-    if {$level eq "ldpc_cluster" && [string match AND2x* $master]} {
+    if {$level eq "ldpc_cluster" && [string match AND2x* $master] && $pin in {A B}} {
       lappend crossed [$inst getName]
-    } elseif {![regexp {^(BUF|HB|INV)} $master]} {
+    } elseif {$pin ne "A" || ![regexp {^(BUF|HB|INV)} $master]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
@@ -587,8 +588,8 @@ if {$level eq "ldpc_cluster"} {
 }
 
 # SCAN OUTPUT GATES
-# At the top an AND2 drives each scan_out port, through buffers at most, with the chain on A and scan_en on B, so
-# that the port holds low outside shift. It inverts nothing and holds no state, so shift keeps its cycle count and
+# At the top an AND2 drives each scan_out port, through buffers at most, with the chain on one input and scan_en on
+# the other, so that the port holds low outside shift. It inverts nothing and holds no state, so shift keeps its cycle count and
 # polarity. The net in front of the gate must not keep the port's name, or a written netlist joins it to the port.
 proc buffered_driver {net} {
   for {set depth 0} {$net ne "NULL" && $depth < 100} {incr depth} {
@@ -631,17 +632,23 @@ if {$level eq "ldpc_cluster"} {
 
     if {$gate ne "NULL"} {
       set name [plain [$gate getName]]
-      set enable [[$gate findITerm B] getNet]
-      lassign [expr {$enable eq "NULL" ? {NULL NULL} : [buffered_driver $enable]}] enable_driver enable_net
-      set enable_ports [expr {$enable_net eq "NULL" ? {} : [lmap bterm [$enable_net getBTerms] { $bterm getName }]}]
-      if {$enable_driver ne "NULL" || "scan_en" ni $enable_ports} {
-        lappend faults "$name takes B from [driver_name $enable_driver $enable_net], not scan_en"
+      set enable_pins {}
+      set sources {}
+      foreach pin {A B} {
+        set input [[$gate findITerm $pin] getNet]
+        lassign [expr {$input eq "NULL" ? {NULL NULL} : [buffered_driver $input]}] input_driver input_net
+        set input_ports [expr {$input_net eq "NULL" ? {} : [lmap bterm [$input_net getBTerms] { $bterm getName }]}]
+        if {$input_driver eq "NULL" && "scan_en" in $input_ports} { lappend enable_pins $pin }
+        lappend sources "$pin from [driver_name $input_driver $input_net]"
+      }
+      if {[llength $enable_pins] != 1} {
+        lappend faults "$name takes scan_en on [llength $enable_pins] inputs ([join $sources {, }]), not on one"
       }
 
       set crossed [expr {[dict exists $chain_gates $i] ? [dict get $chain_gates $i] : "none"}]
       if {$crossed ne [list [$gate getName]]} {
         set found [expr {$crossed eq "none" ? "a chain that was not traced" : [llength $crossed] ? [some $crossed] : "no gate"}]
-        lappend faults "chain $i reaches scan_out\[$i\] through $found, not A of $name alone"
+        lappend faults "chain $i reaches scan_out\[$i\] through $found, not $name alone"
       }
     }
 
