@@ -60,10 +60,88 @@ the resources used; no antenna violation (the kit has no antenna rules). Hold re
      - -414.6 / -29,849
      - -335.2 / -61,210
 
+Detailed route
+--------------
+
+The detailed route ran on that global route with ``DRT_END_ITERATION=8`` (passes 0 to 8), eight threads, on its own:
+2 h 25 min, 39.7 GB at its peak. An earlier attempt beside the partition's detailed route was killed for memory.
+The recipe of ``make ldpc_cluster-drt CORE_VIEWS=cts_views ALLOW_CONGESTION=1 DRT_END_ITERATION=8 THREADS=8`` was
+run directly, since the stage stamps of global route name ``flow/global_route.tcl`` before its last comment edits.
+
+.. list-table:: Router violations after each pass
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Violations
+     - 28,655
+     - 7,746
+     - 6,419
+     - 1,203
+     - 614
+     - 436
+     - 303
+     - 226
+     - 206
+   * - Minutes
+     - 48
+     - 48
+     - 18
+     - 14
+     - 6
+     - 3
+     - 2
+     - 2
+     - 2
+
+The 206 left are on M3 (105, mostly metal spacing and shorts), M2 (26), M5 (31), M4 (20), M6 (4) and the cuts
+between them (20). Filler placement put 6,239,969 filler cells in the free rows, so the final database is 1.7 GB.
+
+Final database
+--------------
+
+``make ldpc_cluster-final`` (same settings; 307 s, then one report a mode). Extracted with the kit's rules, flow
+SDC, SS and FF with the one SPEF, partition timing from its tree views:
+
+.. list-table:: Top after detailed route (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS / TNS at SS
+     - Setup WNS at FF
+     - Hold WNS / TNS at SS
+     - Hold WNS / TNS at FF
+   * - ``func``, ``capture``
+     - -257.8 / -8,296
+     - 0.0
+     - -300.9 / -22,196
+     - -246.3 / -35,518
+   * - ``shift``
+     - +238.6
+     - +539.0
+     - -225.2 / -3,159
+     - -209.4 / -8,347
+
+With the flow SDC the setup miss is -651.9 ps at SS. The clock still has 812.6 ps of skew at SS (505.5 ps at
+``u_dispatch`` to 1,318.0 ps at ``u_ingress``). The top holds 36,093 repair buffers, 8,438 registers and 19,984
+other logic cells beside the four partitions, 70% of the core area with fillers counted as free.
+
 Open
 ----
 
-- The top's clock: the port net's wire buffers, a tree of ten levels over the 944 um die and 816 ps of skew. The
-  top's tree needs its own trunk from the port to the spine, with the partitions' latency to balance against.
+- The top's clock: the port net's wire buffers, a tree of ten levels over the 944 um die and 812.6 ps of skew after
+  routing. The top's tree needs its own trunk from the port to the spine, with the partitions' latency to balance
+  against. Hold is not repaired after routing.
+- 206 router violations are left after nine passes.
 - The top's figures rest on the partition's tree views; the routed views replace them in a rebuild with the default
   ``CORE_VIEWS=final_views``.
+- The final netlists carry the filler cells (6,239,969 at the top, 1,366,502 in the partition), which the hand-off
+  netlists should leave out.

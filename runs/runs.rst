@@ -143,6 +143,15 @@ routing.
      - 10 at global route
      - 9,397 (router, after two passes)
      - 57% utilization
+   * - first detailed route, nine passes (``route_ldpc_cluster.rst``)
+     - ``ldpc_cluster``
+     - detailed route, final database (extracted, partition tree views)
+     - -257.8 (``func``)
+     - -8,296
+     - -300.9 ps SS, -246.3 ps FF
+     - 0 at global route
+     - 206 (router, after nine passes)
+     - 812.6 ps skew, 36,093 repair buffers
 
 Other records: ``model_cycles.rst`` (cycle model by cause), ``verification.rst`` (testbench, coverage and mutants),
 ``own_checks.rst`` (the project's own checks), ``power_grid.rst`` (grids against the IR targets).

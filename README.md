@@ -12,23 +12,25 @@ The design is specified in `doc/spec.rst` and `doc/interface.rst`; `doc/design_r
 
 ## Status
 
-The RTL of both levels is complete and passes its testbench. The partition's message macros were rearranged so that
-each lane group's three macros stand in one row (`runs/route_ldpc_core.rst`, `doc/design_review.rst` F1), which took
-the partition's global route from an overflow of 34,430 to 10. The partition has been detail-routed in two passes
-(9,397 router violations left) and written out as a final database and GDS; the top has been taken through its clock tree and
-global routing on the partition's tree views. No level has had a full sign-off run, hold and the top's clock tree are
-far from closed, so the design is **not signed off**, and the RTL is not frozen. The figures below come from the flow
-of this commit (`runs/runs.rst` names each run).
+The RTL of both levels is complete and passes its testbench. Both levels have been taken to a final database and GDS.
+The partition's message macros were rearranged so that each lane group's three macros stand in one row
+(`runs/route_ldpc_core.rst`, `doc/design_review.rst` F1), which took the partition's global route from an overflow of
+34,430 to 10; it has been detail-routed in two passes (9,397 router violations left). The top has been detail-routed
+in nine passes on the partition's tree views (206 router violations left, `runs/route_ldpc_cluster.rst`). Hold and
+the clock trees of both levels are far from closed, so the design is **not signed off**. The figures below come from
+the flow of this commit (`runs/runs.rst` names each run).
 
 ![partition, routed in two passes](runs/ldpc_core_route.png)
+
+![top, routed in nine passes](runs/ldpc_cluster_route.png)
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | BG1 iteration at Zc = 384, 32 lanes | at most 4,300 cycles | 4,067 (bench), 3,944 (model and core bench) | `runs/verification.rst`, `runs/model_cycles.rst` |
 | Full memory test | at most 25,000 cycles | 20,320 | `runs/verification.rst` |
-| Setup at SS, 1.0 GHz, `func` | slack at least 0 | partition -64.7 ps after two routing passes (flow SDC, extracted); top -822.6 ps at global route, on the partition's tree views (estimate) | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
-| Hold at SS and FF, every mode | slack at least 0 | partition -188.5 ps (SS), -180.3 ps (FF) after two routing passes, hold repaired at the tree only; top -414.6 and -335.2 ps (estimate) | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
-| `shift`, `capture`, `bist` closed | slack at least 0 | flat estimate on the first placement: `shift` setup +223 ps, `capture` and `bist` as `func`; not yet run on the routed levels | `runs/own_checks.rst` |
+| Setup at SS, 1.0 GHz, `func` | slack at least 0 | partition -64.7 ps after two routing passes (flow SDC, extracted); top -257.8 ps after nine routing passes, on the partition's tree views (estimate) | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
+| Hold at SS and FF, every mode | slack at least 0 | partition -188.5 ps (SS), -180.3 ps (FF) after two routing passes, hold repaired at the tree only; top -300.9 and -246.3 ps after routing (estimate) | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
+| `shift`, `capture`, `bist` closed | slack at least 0 | after routing, flow views by level: `shift` setup +7,659 ps in the partition and +238.6 ps at the top, hold -96.5 and -225.2 ps at SS; `capture` and `bist` as `func` | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
 | Partition | square, 54% utilization | 321.84 um square, 53.7% placed, 57% after the tree and hold buffers | `runs/route_ldpc_core.rst` |
 | Block outline | 1.4:1, channels at most 12 um | 943.92 x 673.92 um (1.401), 10 um channels | `runs/route_ldpc_cluster.rst` |
 | Cells | 27,000 per core, 12,000 top (estimates) | 64,572 and 34,660 at synthesis; 66,038 placed in the partition | `runs/synthesis.rst`, `runs/route_ldpc_core.rst` |
@@ -40,14 +42,15 @@ of this commit (`runs/runs.rst` names each run).
 
 Open items are listed in `signoff/pending` and in the run records. The main ones:
 
-- The partition's detailed route: 9,397 violations after two passes (mostly M2 and M3 spacing and end-of-line); the
-  full run of up to 20 passes took over 24 GB and 38 minutes a pass. The top's detailed route needs about 30 GB and
-  was killed when run beside it.
-- Hold at both levels: the partition's tree leaves -114 ps at SS and no hold repair follows after routing; the top's
-  tree has 816 ps of skew, with four buffers on the clock port's net from the timing-driven global placement (two in
-  the partition), and took 21,882 hold buffers.
-- The top's back end so far rests on the partition's views of its tree database (`CORE_VIEWS=cts_views`); the
-  default flow takes the routed partition's views.
+- The partition's detailed route: 9,397 violations after two passes (mostly M2 and M3 spacing and end-of-line), at
+  24 GB and 38 minutes a pass. The top's took nine passes (2 h 25 min, 39.7 GB) and left 206.
+- Hold at both levels: no hold repair follows routing. The partition's tree spreads its registers' arrivals over
+  365 ps at SS after routing, and the worst hold misses are scan paths between registers 250 ps apart at FF. The
+  top's tree has 812.6 ps of skew. Its clock enters on the west edge and runs about 330 um along the channel to the
+  spine, and the timing-driven global placement put four buffers on that net.
+- The top's back end rests on the partition's views of its tree database (`CORE_VIEWS=cts_views`); the default flow
+  takes the routed partition's views.
+- The final netlists carry the filler cells (6.2 million at the top), which load every tool that reads them.
 - The FIFO stack next to the partition's spine edge crowds M6 (`doc/design_review.rst` F2), and the floorplan script
   orders its macros by netlist order (F3).
 - Port registers against their mean clock arrival (sign-off bar) in both levels.
