@@ -73,17 +73,23 @@ the partition's tree views) were checked as follows.
    * - ``scripts/scan_shift.sh`` on ``build/ldpc_core/final/ldpc_core.v``
      - pass, 8 chains of 1,269 to 1,270 cycles with the netlist's polarity
    * - ``scripts/scan_shift.sh --fast-flops`` on the top's final netlist
-     - not run
+     - pass, 8 chains of 6,126 to 6,131 cycles (1,050 to 1,051 top flops and 4 x 1,269 to 1,270), three with
+       inverted polarity as traced, every ``scan_out`` low with ``scan_en`` low (6,195 shift cycles, 239 s)
    * - ``scripts/flat_timing.sh``
      - not finished: the final netlists carry their filler cells, so each session linked 12,207,434 leaf instances
        and reached 12.6 GB before its first report; it was stopped to make room for the sign-off runs
    * - ``scripts/ir_check.sh``
      - not run: it reads the instance power of the sign-off command's power check, which had not finished
 
-On the top's first final database the gate check failed on four of the eight ``scan_out`` gates: timing repair had
-swapped the AND2's inputs, so the chain came in on B and ``scan_en`` on A. The swap is legal, and the check now
-accepts the chain on either input with ``scan_en`` on exactly the other (the failing input above was rerun after that
-change).
+On the top's first final database the gate checks of ``check_floorplan.tcl`` and ``scan_shift.sh`` failed on four of
+the eight ``scan_out`` gates: timing repair had swapped the AND2's inputs, so the chain came in on B and ``scan_en``
+on A. The swap is legal, and both checks now accept the chain on either input with ``scan_en`` on exactly the other.
+Both were seen failing after that change on a copy with gate 2's input B on an undriven net (``takes scan_en on 0
+inputs``; the shift then also found chain 2 broken).
+
+The final netlists hold every filler and tap cell (6,239,969 fillers at the top), which took the top's shift
+preparation and the flat timing sessions out of memory. Both ran on copies without those cells (``grep -v`` of their
+instance lines, which connect nothing).
 
 The BIST draw of the IR check has no bench activity (its logic power is OpenSTA's vectorless default). The
 four-state run starts from Icarus's all-X state only.

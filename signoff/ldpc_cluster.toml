@@ -55,10 +55,10 @@ name = "bist"
 sdc = ["constraints/ldpc_cluster/bist.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_core*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in at the floorplan and the chains are stitched after global placement"
+reason = "scan flops are swapped in at the floorplan and the chains are stitched after global placement; the stitching drives each partition's scan_in from a top segment or lockup latch, which only shift mode reads"
 
 [[crossing]]
 scheme = "reset"

@@ -336,17 +336,21 @@ class Level:
                 latches.insert(0, name)
                 net = self.pin(name, "D")
             elif re.match(r"AND2x", kind) and pin == "Y":
-                # The top holds each scan_out low outside shift with an AND of the chain (A) and scan_en (B)
+                # The top holds each scan_out low outside shift with an AND of the chain and scan_en. Repair may
+                # swap the two inputs.
                 if not self.gated:
                     raise ChainError(f"chain {chain} runs through {name} ({cell}), but only the top gates scan_out")
                 if elements or latches or gate:
                     raise ChainError(f"chain {chain} meets {name} ({cell}) inside the chain, not in front of "
                                      f"scan_out[{chain}]")
-                source = self.enable_source(self.pin(name, "B"))
-                if source != "scan_en":
-                    raise ChainError(f"chain {chain}: gate {name} takes B from {source}, not from scan_en")
+                sources = {input_pin: self.enable_source(self.pin(name, input_pin)) for input_pin in ("A", "B")}
+                enables = [input_pin for input_pin, source in sources.items() if source == "scan_en"]
+                if len(enables) != 1:
+                    found = ", ".join(f"{input_pin} from {source}" for input_pin, source in sources.items())
+                    raise ChainError(f"chain {chain}: gate {name} takes scan_en on {len(enables)} inputs ({found}), "
+                                     f"not on one")
                 gate = name
-                net = self.pin(name, "A")
+                net = self.pin(name, "B" if enables == ["A"] else "A")
             elif re.match(r"(BUF|HB)", kind):
                 net = self.pin(name, "A")
             elif re.match(r"(INV|CKINV)", kind):
