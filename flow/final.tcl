@@ -8,7 +8,15 @@ set final $::env(FINAL_DIR)
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 write_db $final/$design.odb
 write_def $final/$design.def
-write_verilog $final/$design.v
+# The logical netlist leaves out filler and tap cells, which connect nothing: at the top they are 6.2 million
+# instances, which no simulator or timer downstream needs.
+set physical_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} { lappend physical_masters [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical_masters $final/$design.v
 write_verilog -include_pwr_gnd $final/${design}_power.v
 write_sdc -no_timestamp $final/$design.sdc
 
