@@ -76,10 +76,15 @@ the partition's tree views) were checked as follows.
      - pass, 8 chains of 6,126 to 6,131 cycles (1,050 to 1,051 top flops and 4 x 1,269 to 1,270), three with
        inverted polarity as traced, every ``scan_out`` low with ``scan_en`` low (6,195 shift cycles, 239 s)
    * - ``scripts/flat_timing.sh``
-     - not finished: the final netlists carry their filler cells, so each session linked 12,207,434 leaf instances
-       and reached 12.6 GB before its first report; it was stopped to make room for the sign-off runs
-   * - ``scripts/ir_check.sh``
-     - not run: it reads the instance power of the sign-off command's power check, which had not finished
+     - on the netlists without fillers (404,683 leaf instances, each core copy with its SPEF): ``func``, ``capture``
+       and ``bist`` setup -257.8 ps at SS and -10.5 ps at FF, hold -300.9 ps at SS and -246.3 ps at FF; ``shift``
+       setup +238.6 ps at SS, hold -225.2 ps at SS and -209.4 ps at FF. Crossings between levels: setup -239.4 ps at
+       SS (``u_dispatch/llr_data[209]`` to ``u_core1``), hold -24.1 ps at FF (``u_dispatch/llr_data[34]`` to
+       ``u_core0``). The first ``bist`` sessions and ``capture`` at FF were killed for memory and run again alone
+   * - ``scripts/ir_check.sh --levels ldpc_core``
+     - fails: decode draw 87.8 mW and BIST 203.3 mW after the factor of 1.25; VDD 0.22% (decode) and 0.36% (BIST),
+       VSS 0.75% (decode, worst at a filler near (196.6, 158.8) um) and 0.41% (BIST), against 0.5%. The top was not
+       run: it reads the top's sign-off power, which has not run to its end
 
 On the top's first final database the gate checks of ``check_floorplan.tcl`` and ``scan_shift.sh`` failed on four of
 the eight ``scan_out`` gates: timing repair had swapped the AND2's inputs, so the chain came in on B and ``scan_en``

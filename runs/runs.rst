@@ -152,6 +152,16 @@ routing.
      - 0 at global route
      - 206 (router, after nine passes)
      - 812.6 ps skew, 36,093 repair buffers
+   * - first full sign-off run (``signoff_ldpc_core.rst``)
+     - ``ldpc_core``
+     - sign-off command on the two-pass route
+     - -64.7 (sign-off)
+     - -465.7
+     - -188.5 ps SS, -180.3 ps FF
+     - not judged
+     - drc and lvs fail (409 shorts)
+     - IR 0.59% VDD, 0.60% VSS
 
 Other records: ``model_cycles.rst`` (cycle model by cause), ``verification.rst`` (testbench, coverage and mutants),
-``own_checks.rst`` (the project's own checks), ``power_grid.rst`` (grids against the IR targets).
+``own_checks.rst`` (the project's own checks), ``power_grid.rst`` (grids against the IR targets),
+``signoff_ldpc_cluster.rst`` (the top's unfinished sign-off runs).

@@ -1,0 +1,126 @@
+First full sign-off run of the partition
+=======================================
+
+``signoff run signoff/ldpc_core.toml -j 6`` (signoff 1.6d) ran on the partition's final database and GDS of
+``route_ldpc_core.rst``: the second floorplan, hold repaired at the tree only, and a detailed route stopped after two
+passes with 9,397 router violations. It was run from a second checkout of this repository, where no lock folder
+stands beside it, so ``lock`` reported N/A; the lock is compared in CI (``make test``).
+
+Verdict: none yet. At this commit the run had judged 25 checks (four more N/A) over 1 h 42 min and was still in
+``routing``, whose tiles take up to 37 minutes each, ahead of ``levels``, ``goals``, ``faults`` and ``record``. Six of
+the reported checks fail, so the verdict cannot be a pass.
+
+.. list-table:: Checks
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - ``size``
+     - pass
+     - 2 of 2
+   * - ``structure``
+     - pass
+     - 7 of 7; 19 listed unread inputs
+   * - ``design``
+     - pass
+     - 14 of 14
+   * - ``equiv``
+     - pass
+     - 6 of 6, with scan_en and test_mode at 0
+   * - ``bench``
+     - pass
+     - 15 of 15, through the top's bench as u_core0 to u_core3
+   * - ``coverage``
+     - pass
+     - 3 of 3
+   * - ``crossings``
+     - pass
+     - 6 of 6
+   * - ``gatesim``
+     - pass
+     - 24 of 24, on the synthesized and the final netlist (BIST pass and fail runs among them)
+   * - ``rtl``
+     - pass
+     - 6 of 6
+   * - ``placement``
+     - pass
+     - 4 of 4
+   * - ``mutants``
+     - pass
+     - 2 of 2; six survivors noted
+   * - ``grid``
+     - pass
+     - 7 of 7
+   * - ``power``
+     - pass
+     - 3 of 3 (macro power from Liberty only, an estimate)
+   * - ``parasitics``
+     - pass
+     - 3 of 3
+   * - ``corners``
+     - pass
+     - 17 of 17
+   * - ``exceptions``
+     - pass
+     - 3 of 3
+   * - ``constrained``
+     - pass
+     - 33 of 33
+   * - ``sdc``
+     - pass
+     - 38 of 38
+   * - ``macros``
+     - pass
+     - 15 of 15
+   * - ``lvs``
+     - fail
+     - 6 of 7: 409 shorts, VDD to VSS among them
+   * - ``drc``
+     - fail
+     - 3 of 13: M4 to M6 spacing and bend, V4 and V5 spacing, in 218 of 1,089 windows
+   * - ``electrical``
+     - fail
+     - 12 of 25: 122 data pins over the slew limit at SS, worst 1.066 ns against 0.32 ns
+   * - ``slack``
+     - fail
+     - 57 of 72: setup -64.7 ps (SS); hold -188.5 (SS), -183.8 (TT), -180.3 ps (FF)
+   * - ``clocks``
+     - fail
+     - 7 of 20: clock slew 268.2 ps at TT against 60 ps; port registers 92.0 ps from the mean at SS against 50 ps
+   * - ``ir``
+     - fail
+     - 0 of 2: 0.59% on VDD, 0.60% on VSS against 0.5%
+   * - ``antenna``
+     - N/A
+     - the kit has no antenna rules
+   * - ``lock``, ``frozen``, ``rebuilt``
+     - N/A
+     - no lock folder beside this checkout; nothing frozen or rebuilt
+
+Every failure stands in ``signoff/pending`` under ``ldpc_core:CHECK``. The slack figures equal the flow's final
+report to 0.1 ps (setup -64.7 ps, hold -188.5 ps at SS), so the flow's view of the routed partition can be trusted
+for the next rounds.
+
+Causes
+------
+
+- ``drc`` and ``lvs`` come from the unfinished route. The deck ran on 218 of the 1,089 windows it draws and found
+  spacing, bend and cut-spacing markers on M4 to M6 (52 ``M4.AUX.3``, 80 ``M4.S.2``, 36 ``V4.S.1-2-3`` among them),
+  and the trace of the GDS found 409 shorts, one of them between VDD and VSS.
+- ``slack``: setup misses by 64.7 ps at SS on 42 endpoints, from ``u_layer_seq`` into ``u_cn_lanes/posterior``.
+  Hold misses in every mode, by 188.5 ps at SS and 180.3 ps at FF (1,036 endpoints at FF), on scan paths between
+  FIFO registers and ``u_cn_lanes/parity``, whose clock arrives 250 ps later at FF. The tree spreads its registers'
+  arrivals over 365 ps at SS, and no hold repair follows routing.
+- ``electrical``: 122 pins over the slew limit at SS, the worst 1.066 ns at ``u_cn_lanes/posterior[0][69]`` against
+  0.32 ns. No repair has run since global routing.
+- ``clocks``: 666 of 10,158 clock pins are over the 60 ps clock slew at TT (268.2 ps at
+  ``u_cn_lanes/g_position[7].position[31]``), and 183 of the 414 port registers stand more than 50 ps from the mean
+  arrival at SS (``bist_fail[20]`` 92.0 ps early).
+- ``ir``: 0.59% on VDD and 0.60% on VSS, at the FIFO SRAMs ``u_vfifo/g_part[3]`` and ``[2]``, against 0.5%, with
+  the sign-off command's workload power. The project's own IR check, at 1.25 times the larger draw, read 0.36% VDD
+  and 0.41% VSS for BIST (203 mW) but 0.75% on VSS for decode (87.8 mW), at a filler near (196.6, 158.8) um, which
+  points at a weak VSS spot rather than at the load (``own_checks.rst``).
+
+Not judged here: the SRAM paths rest on typical-only timing views, so every figure on them is an estimate, and the
+power and IR figures rest on the macros' Liberty power alone.

@@ -18,7 +18,20 @@ The partition's message macros were rearranged so that each lane group's three m
 34,430 to 10; it has been detail-routed in two passes (9,397 router violations left). The top has been detail-routed
 in nine passes on the partition's tree views (206 router violations left, `runs/route_ldpc_cluster.rst`). Hold and
 the clock trees of both levels are far from closed, so the design is **not signed off**. The figures below come from
-the flow of this commit (`runs/runs.rst` names each run).
+the flow of this commit (`runs/runs.rst` names each run), except that the final netlists of those runs still held
+their filler cells.
+
+The partition's first full sign-off run (`runs/signoff_ldpc_core.rst`) passes every logic, function, grid, power and
+constraint check and fails drc, lvs, slack, electrical, clocks and ir, all listed in `signoff/pending`. The top's
+run has twice been stopped for memory before its layout checks (`runs/signoff_ldpc_cluster.rst`); every check up to
+placement passes.
+
+### RTL freeze
+
+The RTL is frozen at commit `9827813`, the last to change `rtl/`. The partition's first full sign-off run passed every
+check that reads the RTL (design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings), and no run of
+either level has called for an RTL change. A later change to `rtl/` needs a reason from a report, a review or a
+failing test, given in its commit message. Coverage (99.8% of lines and branches) runs in CI through `make test`.
 
 ![partition, routed in two passes](runs/ldpc_core_route.png)
 
@@ -29,14 +42,14 @@ the flow of this commit (`runs/runs.rst` names each run).
 | BG1 iteration at Zc = 384, 32 lanes | at most 4,300 cycles | 4,067 (bench), 3,944 (model and core bench) | `runs/verification.rst`, `runs/model_cycles.rst` |
 | Full memory test | at most 25,000 cycles | 20,320 | `runs/verification.rst` |
 | Setup at SS, 1.0 GHz, `func` | slack at least 0 | partition -64.7 ps after two routing passes (flow SDC, extracted); top -257.8 ps after nine routing passes, on the partition's tree views (estimate) | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
-| Hold at SS and FF, every mode | slack at least 0 | partition -188.5 ps (SS), -180.3 ps (FF) after two routing passes, hold repaired at the tree only; top -300.9 and -246.3 ps after routing (estimate) | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
+| Hold at SS and FF, every mode | slack at least 0 | partition -188.5 ps (SS), -180.3 ps (FF) after two routing passes, the same in its sign-off run, hold repaired at the tree only; top -300.9 and -246.3 ps after routing (estimate) | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
 | `shift`, `capture`, `bist` closed | slack at least 0 | after routing, flow views by level: `shift` setup +7,659 ps in the partition and +238.6 ps at the top, hold -96.5 and -225.2 ps at SS; `capture` and `bist` as `func` | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
 | Partition | square, 54% utilization | 321.84 um square, 53.7% placed, 57% after the tree and hold buffers | `runs/route_ldpc_core.rst` |
 | Block outline | 1.4:1, channels at most 12 um | 943.92 x 673.92 um (1.401), 10 um channels | `runs/route_ldpc_cluster.rst` |
-| Cells | 27,000 per core, 12,000 top (estimates) | 64,572 and 34,660 at synthesis; 66,038 placed in the partition | `runs/synthesis.rst`, `runs/route_ldpc_core.rst` |
+| Cells | 27,000 per core, 12,000 top (estimates) | 64,572 and 34,660 at synthesis; 66,038 placed in the partition; 83,495 and 70,543 after routing, fillers and taps aside | `runs/synthesis.rst`, `runs/route_ldpc_core.rst`, `runs/own_checks.rst` |
 | SLVT share | at most 28% | 0% (RVT and LVT only) | `runs/route_ldpc_core.rst` |
-| Scan | 8 chains a level, within 5% | 8 x 1,269 to 1,270 in the partition, 8 x 1,050 to 1,051 top segments (6,126 to 6,131 shift cycles a top chain) | `runs/own_checks.rst`, `runs/route_ldpc_core.rst` |
-| Static IR drop | 0.5% partition, 2.5% top | estimates on the first placement with the grids now in the flow: 0.36% and 1.76% | `runs/power_grid.rst` |
+| Scan | 8 chains a level, within 5% | 8 x 1,269 to 1,270 in the partition, 8 x 1,050 to 1,051 top segments; every chain of both routed netlists shifts (6,126 to 6,131 cycles a top chain) | `runs/own_checks.rst` |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.59% VDD and 0.60% VSS (sign-off, workload power), 0.75% VSS in the project check at 1.25 times decode; top not yet run on the routed level (1.76% estimated at placement) | `runs/signoff_ldpc_core.rst`, `runs/own_checks.rst`, `runs/power_grid.rst` |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | `runs/verification.rst` |
 | Coverage | 90% lines and branches | 99.8% of lines, 99.8% of branches | `runs/verification.rst` |
 
@@ -50,7 +63,9 @@ Open items are listed in `signoff/pending` and in the run records. The main ones
   spine, and the timing-driven global placement put four buffers on that net.
 - The top's back end rests on the partition's views of its tree database (`CORE_VIEWS=cts_views`); the default flow
   takes the routed partition's views.
-- The final netlists carry the filler cells (6.2 million at the top), which load every tool that reads them.
+- The top's final database holds 6.2 million filler cells, on which the sign-off command's process grew to 25.7 GB;
+  its run needs the machine to itself. The flow now writes the logical netlist without fillers (the final stages
+  have not been rerun with it).
 - The FIFO stack next to the partition's spine edge crowds M6 (`doc/design_review.rst` F2), and the floorplan script
   orders its macros by netlist order (F3).
 - Port registers against their mean clock arrival (sign-off bar) in both levels.
