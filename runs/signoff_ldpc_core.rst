@@ -6,9 +6,10 @@ First full sign-off run of the partition
 passes with 9,397 router violations. It was run from a second checkout of this repository, where no lock folder
 stands beside it, so ``lock`` reported N/A; the lock is compared in CI (``make test``).
 
-Verdict: none yet. At this commit the run had judged 25 checks (four more N/A) over 1 h 42 min and was still in
-``routing``, whose tiles take up to 37 minutes each, ahead of ``levels``, ``goals``, ``faults`` and ``record``. Six of
-the reported checks fail, so the verdict cannot be a pass.
+Verdict: ``SIGNOFF FAIL ldpc_core (not signed off): 19 passed; failed: routing, ir, drc, lvs, slack, clocks,
+electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults``, after 2 h 1 min. The
+run read ``FAIL`` rather than ``OPEN`` because ``routing`` and ``record`` were not yet in ``signoff/pending`` when it
+ended; both are listed now, with the other six.
 
 .. list-table:: Checks
    :header-rows: 1
@@ -88,12 +89,22 @@ the reported checks fail, so the verdict cannot be a pass.
    * - ``clocks``
      - fail
      - 7 of 20: clock slew 268.2 ps at TT against 60 ps; port registers 92.0 ps from the mean at SS against 50 ps
+   * - ``routing``
+     - fail
+     - 4 of 33: no open net, but 8,807 rule markers (M3 metal spacing 2,891, M2 end-of-line keep-out 1,971, M3
+       shorts 926) and 1,157 shorted nets
+   * - ``record``
+     - error
+     - ``runs/signoff.csv`` has no row for ``ldpc_core`` yet
    * - ``ir``
      - fail
      - 0 of 2: 0.59% on VDD, 0.60% on VSS against 0.5%
    * - ``antenna``
      - N/A
      - the kit has no antenna rules
+   * - ``levels``, ``goals``, ``faults``
+     - N/A
+     - no hardened block inside, no goal bound, no fault listed
    * - ``lock``, ``frozen``, ``rebuilt``
      - N/A
      - no lock folder beside this checkout; nothing frozen or rebuilt
@@ -105,7 +116,7 @@ for the next rounds.
 Causes
 ------
 
-- ``drc`` and ``lvs`` come from the unfinished route. The deck ran on 218 of the 1,089 windows it draws and found
+- ``routing``, ``drc`` and ``lvs`` come from the unfinished route. The deck ran on 218 of the 1,089 windows it draws and found
   spacing, bend and cut-spacing markers on M4 to M6 (52 ``M4.AUX.3``, 80 ``M4.S.2``, 36 ``V4.S.1-2-3`` among them),
   and the trace of the GDS found 409 shorts, one of them between VDD and VSS.
 - ``slack``: setup misses by 64.7 ps at SS on 42 endpoints, from ``u_layer_seq`` into ``u_cn_lanes/posterior``.
@@ -121,6 +132,8 @@ Causes
   the sign-off command's workload power. The project's own IR check, at 1.25 times the larger draw, read 0.36% VDD
   and 0.41% VSS for BIST (203 mW) but 0.75% on VSS for decode (87.8 mW), at a filler near (196.6, 158.8) um, which
   points at a weak VSS spot rather than at the load (``own_checks.rst``).
+
+- ``record``: the figures file is written by a run with ``--record`` once they settle; CI cannot write it.
 
 Not judged here: the SRAM paths rest on typical-only timing views, so every figure on them is an estimate, and the
 power and IR figures rest on the macros' Liberty power alone.

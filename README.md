@@ -21,8 +21,9 @@ the clock trees of both levels are far from closed, so the design is **not signe
 the flow of this commit (`runs/runs.rst` names each run), except that the final netlists of those runs still held
 their filler cells.
 
-The partition's first full sign-off run (`runs/signoff_ldpc_core.rst`) passes every logic, function, grid, power and
-constraint check and fails drc, lvs, slack, electrical, clocks and ir, all listed in `signoff/pending`. The top's
+The partition's first full sign-off run (`runs/signoff_ldpc_core.rst`) ends in SIGNOFF FAIL: it passes every logic,
+function, grid, power and constraint check (19) and fails routing, drc, lvs, slack, electrical, clocks and ir, with
+record not yet written, all now listed in `signoff/pending`. The top's
 run has twice been stopped for memory before its layout checks (`runs/signoff_ldpc_cluster.rst`); every check up to
 placement passes.
 
