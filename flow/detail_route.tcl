@@ -25,12 +25,6 @@ foreach line [split [read $file] \n] {
 close $file
 puts "Detailed route violations: $violations"
 
-# FILL
-set fillers {}
-foreach vt $::env(FLOW_VT) {
-  lappend fillers FILLER_ASAP7_75t_[dict get $vt_tags $vt] FILLERxp5_ASAP7_75t_[dict get $vt_tags $vt]
-}
-filler_placement $fillers
 global_connect
 check_placement -verbose
 report_design_area

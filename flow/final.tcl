@@ -4,16 +4,32 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 set final $::env(FINAL_DIR)
 
+# FILL
+# Decoupling cells, widest first, then fillers close every gap in the rows. They carry only the rails and shapes on
+# M1, where no signal is routed. Plain fillers in every gap made 6.2 million instances at the top, more than the
+# layout checks could hold in memory. Fill that an earlier stage placed is taken out first.
+remove_fillers
+set fillers {}
+foreach vt $::env(FLOW_VT) {
+  set tag [dict get $vt_tags $vt]
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$tag
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
 # DATABASE AND NETLISTS
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 write_db $final/$design.odb
 write_def $final/$design.def
-# The logical netlist leaves out filler and tap cells, which connect nothing: at the top they are 6.2 million
-# instances, which no simulator or timer downstream needs.
+# The logical netlist leaves out fill, decoupling and tap cells, which connect nothing and which no simulator or timer
+# downstream needs.
 set physical_masters {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} { lappend physical_masters [$master getName] }
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} { lappend physical_masters [$master getName] }
   }
 }
 write_verilog -remove_cells $physical_masters $final/$design.v

@@ -134,6 +134,12 @@ With the flow SDC the setup miss is -651.9 ps at SS. The clock still has 812.6 p
 ``u_dispatch`` to 1,318.0 ps at ``u_ingress``). The top holds 36,093 repair buffers, 8,438 registers and 19,984
 other logic cells beside the four partitions, 70% of the core area with fillers counted as free.
 
+The final stage was run again on the same route with the fill of ``flow/final.tcl`` (decoupling cells from DECAPx10
+down, then fillers; ``make -o build/ldpc_cluster/drt/ldpc_cluster.odb -o build/ldpc_core/final/ldpc_core.gds
+ldpc_cluster-final CORE_VIEWS=cts_views THREADS=4``, 246 s): 668,649 fill cells in place of 6,239,969, and the same
+flow view (setup -651.9 ps at SS, hold -300.9 ps at SS and -246.3 ps at FF). Its GDS holds the partition's GDS of the
+two-pass route.
+
 Open
 ----
 
@@ -143,5 +149,5 @@ Open
 - 206 router violations are left after nine passes.
 - The top's figures rest on the partition's tree views; the routed views replace them in a rebuild with the default
   ``CORE_VIEWS=final_views``.
-- The final netlists carry the filler cells (6,239,969 at the top, 1,366,502 in the partition), which the hand-off
-  netlists should leave out.
+- The top's hold repair after routing: the partition's repair on its extracted route and second route
+  (``route_ldpc_core.rst``) has not been run on the top.

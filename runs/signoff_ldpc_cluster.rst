@@ -41,6 +41,12 @@ shapes in the command's own process, which grew to 46.1 GB and was stopped by th
      - 1 pass, 1 fail, 2 errors
      - 3 min
 
+The final stage now fills the rows with decoupling cells ahead of plain fillers (``flow/final.tcl``), which took the
+top's fill from 6,239,969 to 668,649 cells and the command's shape table from 578 MB to 158 MB. ``--only
+routing,drc,lvs -j 2 --out build/signoff/top_route_decks2`` on that database ran beside the partition's second
+detailed route (about 20 GB); the command's process reached 29.4 GB and was stopped by the kernel after 24 minutes,
+before any of the three reported. They have not yet run alone on it.
+
 ``levels`` fails because the partition's own run (``signoff_ldpc_core.rst``) ends in FAIL. ``goals`` and ``record``
 need the figures of a whole run: the bench figures that ``goals`` judges were measured in ``top_funclogic`` (4,067
 cycles an iteration at 32 lanes against 4,300, and 20,320 BIST cycles against 25,000), but not in the same run.
