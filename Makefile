@@ -175,7 +175,7 @@ ldpc_core-views: build/ldpc_core/views/ldpc_core.lef
 # The partition's signals stay on M1 to M6 and the top's on M1 to M7, with M8 and M9 for the top's power grid. The
 # top's tree and later stages time the partition by the views of its routed database, while its floorplan and
 # placement keep the early views, as a block started from an abstract would.
-BACKEND_STAGES := cts grt drt
+BACKEND_STAGES := cts grt drt eco egrt edrt
 CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
 CTS_BUFFERS ?= BUFx12_ASAP7_75t_L
 SRAM_CLOCK_LEAD ?= 50
@@ -184,6 +184,11 @@ REPAIR_TNS ?= 100
 LAYER_ADJUSTMENT ?= M2 0.25 M3 0.05 M4 0.25 M5 0.05 M6 0.25 M7 0.25
 ALLOW_CONGESTION ?= 0
 DRT_END_ITERATION ?=
+# The levels in ECO_LEVELS are repaired on their extracted first route and routed again (stages eco, egrt, edrt);
+# the others go from their first route to the final stage.
+ECO_LEVELS ?= ldpc_core
+ECO_END_ITERATION ?= 5
+route_stage = $(if $(filter $(1),$(ECO_LEVELS)),edrt,drt)
 MODES := func shift capture bist
 
 ldpc_core_top_layer := M6
@@ -239,13 +244,39 @@ build/$(1)/drt/$(1).odb: build/$(1)/drt/inputs.sha256
 	$$(call run,$(1),$$(call backend_env,$(1)) INPUT=build/$(1)/grt/$(1).odb OUTPUT=$$@ REPORT_DIR=$$(@D) \
 	  $(openroad) flow/detail_route.tcl)
 
+# Repair on the extracted first route; the repaired database is placed and unrouted
+build/$(1)/eco/inputs.sha256: build/$(1)/drt/$(1).odb flow/eco.tcl $(backend_scripts) $$($(1)_sdc) $$($(1)_constraints) \
+  $($(1)_route_libs) $($(1)_route_libs_fast) FORCE
+	$$(call stamp,$$(call openroad_settings,$(1)) $(HOLD_MARGIN) $(REPAIR_TNS))
+
+build/$(1)/eco/$(1).odb: build/$(1)/eco/inputs.sha256
+	$$(call run,$(1),$$(call backend_env,$(1)) INPUT=build/$(1)/drt/$(1).odb OUTPUT=$$@ REPORT_DIR=$$(@D) \
+	  $(openroad) flow/eco.tcl)
+
+# Second global and detailed route, by the scripts and settings of the first, with ECO_END_ITERATION passes
+build/$(1)/egrt/inputs.sha256: build/$(1)/eco/$(1).odb flow/global_route.tcl $(backend_scripts) $$($(1)_sdc) \
+  $$($(1)_constraints) FORCE
+	$$(call stamp,$$(call grt_settings,$(1)))
+
+build/$(1)/egrt/$(1).odb: build/$(1)/egrt/inputs.sha256
+	$$(call run,$(1),$$(call backend_env,$(1)) INPUT=build/$(1)/eco/$(1).odb OUTPUT=$$@ REPORT_DIR=$$(@D) \
+	  $(openroad) flow/global_route.tcl)
+
+build/$(1)/edrt/inputs.sha256: build/$(1)/egrt/$(1).odb flow/detail_route.tcl flow/setup.tcl FORCE
+	$$(call stamp,$$(call openroad_settings,$(1)) $($(1)_top_layer) $(ECO_END_ITERATION))
+
+build/$(1)/edrt/$(1).odb: build/$(1)/edrt/inputs.sha256
+	$$(call run,$(1),$$(call backend_env,$(1)) DRT_END_ITERATION="$(ECO_END_ITERATION)" INPUT=build/$(1)/egrt/$(1).odb \
+	  OUTPUT=$$@ REPORT_DIR=$$(@D) $(openroad) flow/detail_route.tcl)
+
 # Final database, netlists, parasitics and one timing report a mode
-build/$(1)/final/inputs.sha256: build/$(1)/drt/$(1).odb flow/final.tcl flow/final_report.tcl $(backend_scripts) \
+build/$(1)/final/inputs.sha256: build/$(1)/$(call route_stage,$(1))/$(1).odb flow/final.tcl flow/final_report.tcl $(backend_scripts) \
   $$($(1)_sdc) $$($(1)_constraints) FORCE
 	$$(call stamp,$$(call openroad_settings,$(1)) $(MODES))
 
 build/$(1)/final/$(1).odb: build/$(1)/final/inputs.sha256
-	$$(call run,$(1),$$(call backend_env,$(1)) INPUT=build/$(1)/drt/$(1).odb FINAL_DIR=$$(@D) $(openroad) flow/final.tcl)
+	$$(call run,$(1),$$(call backend_env,$(1)) INPUT=build/$(1)/$(call route_stage,$(1))/$(1).odb FINAL_DIR=$$(@D) \
+	  $(openroad) flow/final.tcl)
 	@for mode in $(MODES); do \
 	  $$(call backend_env,$(1)) INPUT=$$@ FINAL_DIR=$$(@D) MODE=$$$$mode SDC=constraints/$(1)/$$$$mode.sdc \
 	    $(openroad) flow/final_report.tcl > $$(@D)/report_$$$$mode.log 2>&1 \
@@ -350,7 +381,7 @@ help:
 	@echo "                            LEVEL: $(LEVELS)"
 	@echo "                            STAGE: $(STAGES) $(BACKEND_STAGES)"
 	@echo "make ldpc_core-views        abstract LEF and SS, TT and FF timing models of the placed partition"
-	@echo "make LEVEL-cts              clock tree and timing repair (also grt, drt)"
+	@echo "make LEVEL-cts              clock tree and timing repair (also grt, drt, eco, egrt, edrt)"
 	@echo "make LEVEL-final            final database, DEF, netlists, SPEF, SDC per mode, timing reports and GDS"
 	@echo "make final                  both levels to GDS"
 	@echo "make ldpc_core-final_views  abstract LEF and SS, TT and FF timing models of the routed partition"

@@ -261,7 +261,7 @@ which the router takes as passes 0 and 1 (4,070 s, 8 threads):
 By layer: M3 4,907, M2 3,247, M4 574, M5 208, V3 179, V5 98. The count fell from 40,309 to 9,397 in the second pass,
 so further passes are expected to take it down; they were not run. ``make ldpc_core-final`` then wrote the final
 database, netlists and SPEF (183 s); with the extracted parasitics the flow view reads setup -64.7 ps (TNS -465.7) at
-SS, hold -188.5 ps at SS and -180.3 ps at FF. The layout picture is ``ldpc_core_route.png``. Per mode (SS / FF, setup then hold WNS): ``func``, ``capture`` and
+SS, hold -188.5 ps at SS and -180.3 ps at FF. The layout picture of that route was replaced by the second route's (below). Per mode (SS / FF, setup then hold WNS): ``func``, ``capture`` and
 ``bist`` -64.7 / +125.5 and -188.5 / -180.3 ps; ``shift`` +7,659.4 / +7,768.6 and -96.5 / -108.2 ps. The GDS merge
 first stopped because KLayout takes the format from the file name (``ldpc_core.gds.new``); it now writes
 ``ldpc_core.new.gds`` and renames it, and the partition's GDS was written. ``make ldpc_core-final_views`` then wrote its LEF and SS, TT and FF views, one
@@ -308,18 +308,88 @@ entries, 367 to 405 ps at TT) against the deep ones (``u_cn_lanes`` and ``u_cm_m
 first. A trial that put buffer chains ahead of the early gates and the ungated root brought the branch means within
 50 ps of each other at SS but made hold at FF worse (TNS -231,800), and its cause has not been found.
 
+Repair on the extracted route, and a second route
+--------------------------------------------------
+
+The two-pass route above leaves hold at -188.5 ps, and repair with estimated parasitics either makes no progress
+(global route) or works from an estimate that the route then moves (tree). The flow therefore has three stages after
+the first route (``flow/eco.tcl``, then ``flow/global_route.tcl`` and ``flow/detail_route.tcl`` again, as ``make
+ldpc_core-eco``, ``-egrt`` and ``-edrt``):
+
+- ``eco`` extracts the first route, reads the SPEF at both corners and repairs slew, hold (to a margin of 20 ps) and
+  setup on it. The cells that the repair leaves unchanged are locked, so legalization moves only new and resized
+  cells and the extracted wires stay valid for the estimate. Nets that the repair adds or changes are timed on wire
+  load models (EST-0027). It then takes every signal wire off and writes the placed, repaired database.
+- ``egrt`` and ``edrt`` route that database again from the start with the settings of the first route;
+  ``ECO_END_ITERATION`` (5) sets the passes of the second detailed route.
+
+An incremental detailed route on the first route's wires, after an incremental global route of the 15,516 nets that
+the repair touched, was tried first: it counted 1.56 million violations a third of the way into its opening pass,
+against 9,629 at the same point of the first route, and was stopped, as was a second start from the saved database
+(2.5 million). That is why the second route starts from no wires.
+
+``make -o build/ldpc_core/drt/ldpc_core.odb ldpc_core-edrt THREADS=8 ALLOW_CONGESTION=1`` on the two-pass route
+(the ``-o`` keeps make from rebuilding the first route, whose stamp records a script edit that was later reverted):
+
+.. list-table:: Repair and second route (flow SDC)
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS / TNS at SS
+     - Hold WNS / TNS at SS
+     - Hold WNS / TNS at FF
+   * - first route, extracted (``eco``, before repair)
+     - -64.7 / -465.7
+     - -188.5 / -23,034
+     - -180.3 / -40,931
+   * - after repair, own estimate (``eco``, 528 s)
+     - -7.6 / -7.6
+     - +23.1 / 0
+     - +11.8 / 0
+   * - second global route, before repair (global-route parasitics)
+     - -261.8 / -6,663
+     - -34.6 / -56.2
+     - -55.2 / -4,058
+   * - second global route, after setup repair (1,443 s)
+     - -117.4 / -230.9
+     - -34.6 / -56.2
+     - -55.1 / -4,060
+   * - second detailed route, extracted (``make ldpc_core-final``)
+     - -110.5 / -492.5
+     - -23.1 / -40.4
+     - -44.3 / -1,735
+
+The repair inserted 29 buffers for slew (47 nets), 5,327 hold buffers on 3,792 endpoints, and resized 78 cells for
+setup (41 endpoints); 9,078 cells were added in all, and legalization moved cells by 0.1 um on average and 18.5 um at
+most. The second global route kept an overflow of 35 after 20 passes (M4 19, M6 6, M3 5, M5 5), against 10 in the
+first; its setup repair removed 184 buffers and resized 187 cells. The second detailed route ran six passes in
+7,802 s (41,159, 10,312, 8,127, 874, 480 and 346 violations) at up to 26 GB with eight threads. Of the 346 left, 254
+lie in one 20 um square at x 240 to 260 um, y 100 to 120 um, the FIFO stack beside the spine edge (F2); by layer M3
+166, M2 90, M4 42, M5 23; by type end-of-line keep-out 122, metal spacing 97, short 80.
+
+Per mode on the final database (SS / FF): ``func``, ``capture`` and ``bist`` setup -110.5 / +216.2 ps, hold -23.1 /
+-44.3 ps; ``shift`` setup +7,527.4 / +7,744.3 ps, hold +30.3 / -40.1 ps. The clock tree's latency at SS runs from
+443.7 to 813.7 ps (370.0 ps). The worst setup path runs from ``u_cn_lanes/check_message[96]``, clocked at 717.8 ps,
+through ``u_vn_update`` into ``u_syndrome.failed[1]``, clocked at 476.1 ps: 241.7 ps of the miss is the skew between
+a deep gated branch and the shallow ungated one. The next are ``u_syndrome.failed[0]`` (-108.1 ps), the LLR SRAM's
+write data (-79.6 ps) and the ``llr_data`` port registers (-57.5 ps). The setup repair of the second global route
+read -117.4 ps on the same endpoint and could not repair it. Setup was -64.7 ps on the first route; the balance of the
+gated branches (below) is the cause to remove for both setup and hold.
+
+The final stage now places fill: decoupling cells from DECAPx10 down to DECAPx1, then FILLER and FILLERxp5, after
+removing the plain fillers that earlier stages placed. The partition's final database holds 213,384 fill cells.
+``scripts/check_floorplan.tcl STAGE=final`` passes 16 of 16 on it (92,500 cells, SLVT 0%, 8 chains of 1,269 to
+1,270). The layout picture is ``ldpc_core_route.png``.
+
 Open
 ----
 
-- Detailed routing: 9,397 violations after two passes; the full run (up to 20 passes) has not been made.
-- Hold after global routing: -219.1 ps at SS and -206.6 ps at FF before any hold repair at this stage; the flow has no
-  post-route ECO stage yet. Hold repair at this stage, tried again on the second floorplan's route with global-route
-  parasitics (4,612 endpoints), printed no progress in 40 minutes and was stopped. On the extracted routed database
-  it inserted 5,327 buffers in a few minutes and reached +20 ps on its own estimate; the incremental route after it
-  has not yet finished.
-- Clock slew on the gated leaves (268 ps at TT), and the balance of shallow against deep gated branches, which the
-  leaf split above makes worse once routed.
-- Clock: the clock port's net keeps two buffers from the timing-driven global placement; the tree's latency runs from
-  418.6 to 726.4 ps before repair; in the bypass trial the port registers other than ``llr_data_q`` arrived 66 to 76 ps
-  before the mean, against the sign-off bar for port registers.
-- The FIFO stack's horizontal crowding (``doc/design_review.rst``, F2).
+- Detailed routing: 346 violations after six passes of the second route, 254 of them over the FIFO stack
+  (``doc/design_review.rst``, F2).
+- Timing after the second route: setup -110.5 ps at SS, hold -23.1 ps at SS and -44.3 ps at FF. A second repair on
+  this route would need a third route of about 2.5 hours; it has not been run.
+- Clock slew on the gated leaves (268 ps at TT on the first route), and the balance of shallow against deep gated
+  branches (latency 443.7 to 813.7 ps at SS after the second route), which sets the worst setup and hold paths.
+- Clock: the clock port's net keeps two buffers from the timing-driven global placement; in the bypass trial the port
+  registers other than ``llr_data_q`` arrived 66 to 76 ps before the mean, against the sign-off bar for port registers.
+- The VSS row-end strap that the grid builder drops at x = 196.02 um (``power_grid.rst``).

@@ -170,6 +170,15 @@ routing.
      - not judged
      - routing, drc and lvs not reported (46.1 GB)
      - IR 0.78% VDD, 0.79% VSS
+   * - repair on the extracted route, second route, six passes (``route_ldpc_core.rst``)
+     - ``ldpc_core``
+     - second detailed route, final database (extracted)
+     - -110.5
+     - -492.5
+     - -23.1 ps SS, -44.3 ps FF
+     - 35 at the second global route
+     - 346 (router, after six passes)
+     - 5,327 hold buffers; 213,384 fill cells with decaps
 
 Other records: ``model_cycles.rst`` (cycle model by cause), ``verification.rst`` (testbench, coverage and mutants),
 ``own_checks.rst`` (the project's own checks), ``power_grid.rst`` (grids against the IR targets),
