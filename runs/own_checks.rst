@@ -59,8 +59,9 @@ The gate holds those ports low outside shift, and the path is now timed only in 
 Routed levels
 -------------
 
-The final databases of ``route_ldpc_core.rst`` (two routing passes) and ``route_ldpc_cluster.rst`` (nine passes, on
-the partition's tree views) were checked as follows.
+The final databases of ``route_ldpc_core.rst`` (two routing passes, and where a row says so the second route after
+repair) and ``route_ldpc_cluster.rst`` (nine passes, on the partition's tree views) were checked as follows. The flat
+timing of both levels has not been run on the partition's second route.
 
 .. list-table::
    :header-rows: 1
@@ -68,10 +69,11 @@ the partition's tree views) were checked as follows.
    * - Script
      - Result on the final databases
    * - ``scripts/check_floorplan.tcl STAGE=final``
-     - core 16 of 16 (83,495 cells, SLVT 0%, M6 highest signal layer); top 29 of 29 (70,543 cells, SLVT 0%, M7
+     - core 16 of 16 (83,495 cells, SLVT 0%, M6 highest signal layer), and 16 of 16 on the second route (92,500
+       cells); top 29 of 29 (70,543 cells, SLVT 0%, M7
        highest signal layer, 8 chains of 1,050 to 1,051 top flops, 33 crossings through lockup latches)
    * - ``scripts/scan_shift.sh`` on ``build/ldpc_core/final/ldpc_core.v``
-     - pass, 8 chains of 1,269 to 1,270 cycles with the netlist's polarity
+     - pass, 8 chains of 1,269 to 1,270 cycles with the netlist's polarity, on the first and on the second route
    * - ``scripts/scan_shift.sh --fast-flops`` on the top's final netlist
      - pass, 8 chains of 6,126 to 6,131 cycles (1,050 to 1,051 top flops and 4 x 1,269 to 1,270), three with
        inverted polarity as traced, every ``scan_out`` low with ``scan_en`` low (6,195 shift cycles, 239 s)
@@ -84,13 +86,18 @@ the partition's tree views) were checked as follows.
    * - ``scripts/ir_check.sh --levels ldpc_core``
      - fails: decode draw 87.8 mW and BIST 203.3 mW after the factor of 1.25; VDD 0.22% (decode) and 0.36% (BIST),
        VSS 0.75% (decode, worst at a filler near (196.6, 158.8) um) and 0.41% (BIST), against 0.5%. A second run
-       gave the same figures
+       gave the same figures. On the second route (``--out build/checks/ir_core3``, with the second sign-off run's
+       power table) it fails the same way: decode 88.7 mW, BIST 206.0 mW; VDD 0.23% and 0.36%, VSS 0.74% (decode,
+       worst at ``clkbuf_1_1_0_clk`` at (196.56, 158.76) um, beside the row end whose VSS strap the grid builder
+       dropped, ``power_grid.rst``) and 0.41%
    * - ``scripts/ir_check.sh`` (both levels, the top's decode power from the sign-off power check of
        ``signoff_ldpc_cluster.rst``)
      - top: decode draw 380.4 mW and BIST 959.5 mW after the factor of 1.25 (BIST the larger, 650.5 mW of it in the
        partitions); VDD 0.36% (decode) and 1.79% (BIST, worst in ``u_egress`` at (523.5, 609.4) um) against 2.5%. The
-       VSS solve was stopped by the kernel at 35.1 GB, when another run started beside it, so the script failed
-       (status 137) and VSS at the top has no figure yet
+       first run's VSS solve was stopped by the kernel at 35.1 GB, when another run started beside it (status 137).
+       Run again alone (``--out build/checks/ir_top2``, 2 h 21 min): the top passes all four, VDD 0.364% and 1.786%,
+       VSS 0.316% (decode) and 1.743% (BIST, worst in ``u_egress`` at (524.4, 603.7) um); the partition repeated its
+       figures, so the script still ends failed on the partition's decode VSS
 
 On the top's first final database the gate checks of ``check_floorplan.tcl`` and ``scan_shift.sh`` failed on four of
 the eight ``scan_out`` gates: timing repair had swapped the AND2's inputs, so the chain came in on B and ``scan_en``

@@ -147,3 +147,32 @@ Not run and open
 - The worst pins of both levels are single cells whose vectorless power has little to do with operation: a tie cell,
   clock gates before the clock tree, and XOR trees at default activity. The workload power of the routed design will
   move the hot spots.
+
+A VSS strap missing at one row end of the partition
+---------------------------------------------------
+
+The project IR check of the routed partition (``own_checks.rst``) reads its worst VSS drop in decode at (196.6,
+158.8) um, 0.75% against 0.5%, while VDD reads 0.22% at the same currents. The point lies in the 10.8 um channel
+between the SRAMs ``u_llr_mem/g_bank[1].g_half[0]`` (x 178.20 to 194.92 um) and ``g_half[1]`` (from x 205.74 um),
+whose rows start at x = 196.02 um. Read from the grid stage's database (``build/ldpc_core/pdn``) with a probe script
+outside the flow, the M5 straps there are:
+
+.. code-block:: text
+
+   west row end 196.02 um   VDD 196.232 (592 stack vias)  VDD 195.912 (592)  VSS 195.720 (114, west of these rows)
+   any other row end        VSS and VDD of the end pair, each with 592 or 593 stack vias
+
+The end pair of ``flow/pdn_core.tcl`` would put its VSS strap at 196.04 to 196.16 um, 0.008 um from the regular VDD
+strap at 195.912 to 196.032 um, and the grid builder dropped it without a message. The nearest VSS stack to those rows
+is then the regular strap at 198.42 um, 2.4 um in, where every other row end has one within 0.1 um. The other 13 row
+ends keep both straps.
+
+On the grid stage alone, moving such an end pair past the regular pair gave the missing strap back once it stood
+0.172 um from the regular VDD strap; at 0.072 and 0.132 um the builder dropped it again. With that rule the end at
+196.02 um reads ``VSS 196.204 (593)`` and ``VDD 196.396 (592)``, and the other row ends are unchanged. The levels of
+``route_ldpc_core.rst`` and ``route_ldpc_cluster.rst`` were built on the grid without this change; it needs a new
+build of the partition from its grid stage, which has not been completed.
+
+The sign-off ``ir`` check of the partition reads its worst points elsewhere, at the FIFO SRAMs ``u_vfifo/g_part[2]``
+and ``[3]`` near x = 254 um (0.60% VSS and 0.59% VDD against 0.5%, ``signoff_ldpc_core.rst``), so the missing strap
+is not the whole of the partition's excess.

@@ -137,3 +137,61 @@ Causes
 
 Not judged here: the SRAM paths rest on typical-only timing views, so every figure on them is an estimate, and the
 power and IR figures rest on the macros' Liberty power alone.
+
+Second full sign-off run
+------------------------
+
+``signoff run signoff/ldpc_core.toml -j 6 --record`` (signoff 1.6d, from this checkout, with the lock folder beside
+it) ran on the final database and GDS of the repaired and rerouted partition (``route_ldpc_core.rst``, "Repair on the
+extracted route, and a second route"), with decoupling fill. Verdict, after 1 h 8 min:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ldpc_core (not signed off): 20 passed; failed: record; open: routing, ir, drc, lvs, slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+``record`` failed only because its pending row was still listed after the run had written ``runs/signoff.csv`` (16
+figures); the row is removed, so the same run reads OPEN. The 20 passes are the 19 of the first run and ``lock``.
+
+.. list-table:: Open checks, first run against second
+   :header-rows: 1
+
+   * - Check
+     - First run (two-pass route)
+     - Second run (repair, second route)
+   * - ``routing``
+     - 8,807 rule markers, 1,157 shorted nets, no open
+     - 334 rule markers in 21 rules, 73 shorts, no open; 295 of the markers lie between x 238 and 269 um, y 112
+       and 121 um (the FIFO stack beside the spine edge), most of the rest are M2 spacing to SRAM edges
+   * - ``drc``
+     - M4 to M6 spacing and bend, V4 and V5 spacing, in 218 of 1,089 windows
+     - 18 markers in six rules (``M4.AUX.3`` 6, ``M4.S.2`` 6, ``M5.S.2`` 2, ``V3.W.1`` 2, ``V4`` and ``V5``
+       spacing 1 each), all at x 241 to 250 um, y 113 to 120 um, in the same 218 windows
+   * - ``lvs``
+     - 409 shorts, VDD to VSS among them
+     - 33 shorts; VDD is shorted to clock nets there, and VSS to signal nets
+   * - ``slack``
+     - setup -64.7 ps (SS, 42 endpoints); hold -188.5 (SS), -183.8 (TT), -180.3 ps (FF)
+     - setup -110.5 ps (SS, 164 endpoints, ``u_cn_lanes/check_message[96]`` to ``u_syndrome.failed[1]``); hold
+       -23.1 (SS, 6 endpoints), -27.5 (TT, 37), -44.3 ps (FF, 128, into the FIFO SRAM's write data), the same in
+       every mode
+   * - ``clocks``
+     - clock slew 268.2 ps at TT; port registers 92.0 ps from the mean at SS (183 of 414)
+     - clock slew 238.2 ps at TT (711 of 10,158 pins); port registers 100.7 ps from the mean at SS (250 of 414),
+       83.2 at TT, 73.6 at FF (``bist_fail[20]`` early)
+   * - ``electrical``
+     - 122 pins over the slew limit at SS (worst 1.066 ns); 7 ports without a buffer
+     - 52 pins over at SS, 12 at TT, 7 at FF (worst 0.609 ns at ``u_llr_mem/_6300_/A2``); 4 ports without a buffer
+       (``scan_out[2]``, ``[4]``, ``[5]``, ``[6]``)
+   * - ``ir``
+     - 0.59% VDD, 0.60% VSS
+     - 0.59% VDD, 0.60% VSS, at the FIFO SRAMs ``u_vfifo/g_part[3]`` and ``[2]``
+
+The recorded figures (``runs/signoff.csv``) include setup slack -0.110 ns, hold slack -0.044 ns, 262.0 mW, 101,268
+timed endpoints and 1,104,240 um of wire. The slack figures equal the flow's final report to 0.1 ps again.
+
+Causes, as far as they were read: the route's remaining markers, drc windows and lvs shorts are the router's last
+violations over the FIFO stack (design review F2), where the second route's global route kept its overflow. Setup
+and most of the hold misses follow the gated-branch imbalance of the tree (``route_ldpc_core.rst``). The port
+registers' spread and the leaf slew are those of the tree as built, which the repair does not touch. The four
+``scan_out`` ports are driven straight from their chains' last cells, since the flow places no port buffers. The IR figure is unchanged, since the grid and the SRAM currents are.

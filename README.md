@@ -14,20 +14,25 @@ The design is specified in `doc/spec.rst` and `doc/interface.rst`; `doc/design_r
 
 The RTL of both levels is complete and passes its testbench. Both levels have been taken to a final database and GDS.
 The partition's message macros were rearranged so that each lane group's three macros stand in one row
-(`runs/route_ldpc_core.rst`, `doc/design_review.rst` F1), which took the partition's global route from an overflow of
-34,430 to 10; it has been detail-routed in two passes (9,397 router violations left). The top has been detail-routed
-in nine passes on the partition's tree views (206 router violations left, `runs/route_ldpc_cluster.rst`). Hold and
-the clock trees of both levels are far from closed, so the design is **not signed off**. The figures below come from
-the flow of this commit (`runs/runs.rst` names each run), except that the final netlists of those runs still held
-their filler cells.
+(`runs/route_ldpc_core.rst`, `doc/design_review.rst` F1). Its first route (two detailed passes) left hold at
+-188.5 ps; the flow now repairs the extracted first route (`flow/eco.tcl`: 5,327 hold buffers) and routes the
+partition again from the start, which took hold to -23.1 ps at SS and -44.3 ps at FF and the router's violations to
+346 after six passes, with setup at -110.5 ps at SS, most of it clock skew between gated and ungated branches. The
+top has been detail-routed in nine passes on the partition's tree views (206 router violations left,
+`runs/route_ldpc_cluster.rst`) and has had no such repair. Hold and the clock trees of both levels are not closed,
+so the design is **not signed off**. The figures below come from the flow of this commit (`runs/runs.rst` names each
+run), except that the top's back end ran on the partition's tree views (`CORE_VIEWS=cts_views`) and its GDS holds the
+partition's first route.
 
-The partition's first full sign-off run (`runs/signoff_ldpc_core.rst`) ends in SIGNOFF FAIL: it passes every logic,
-function, grid, power and constraint check (19) and fails routing, drc, lvs, slack, electrical, clocks and ir, with
-record not yet written, all now listed in `signoff/pending`. The top does not fit a whole run in the machine's 47 GB,
-so its checks were run in six parts (`runs/signoff_ldpc_cluster.rst`): every function and logic check passes, as do
-placement, grid, power, ir (0.78% VDD, 0.79% VSS), corners, parasitics, sdc, constrained, exceptions and lock. Slack,
-clocks, electrical, macros and levels fail, and routing, drc and lvs have not reported, since the command's process
-grew to 46.1 GB on the shapes of the top's 6.2 million fillers.
+The partition's second full sign-off run (`runs/signoff_ldpc_core.rst`, on the repaired and rerouted partition)
+passes 20 checks, among them every logic, function, grid, power, constraint and lock check, and leaves routing (73
+shorts), drc (18 markers), lvs (33 shorts), slack (setup -110.5 ps, hold -44.3 ps at FF), clocks (slew 238.2 ps at
+TT), electrical (52 slew pins, 4 unbuffered ports) and ir (0.60%) open in `signoff/pending`; it wrote
+`runs/signoff.csv`, and its verdict reads FAIL only on the pending row of `record`, since removed. The top does not fit
+a whole run in the machine's 47 GB, so its checks were run in six parts (`runs/signoff_ldpc_cluster.rst`): every
+function and logic check passes, as do placement, grid, power, ir (0.78% VDD, 0.79% VSS), corners, parasitics, sdc,
+constrained, exceptions and lock. Slack, clocks, electrical, macros and levels fail, and routing, drc and lvs have
+not reported.
 
 ### RTL freeze
 
@@ -36,7 +41,7 @@ check that reads the RTL (design, bench, coverage, mutants, gatesim, equiv, rtl,
 either level has called for an RTL change. A later change to `rtl/` needs a reason from a report, a review or a
 failing test, given in its commit message. Coverage (99.8% of lines and branches) runs in CI through `make test`.
 
-![partition, routed in two passes](runs/ldpc_core_route.png)
+![partition, repaired and routed a second time](runs/ldpc_core_route.png)
 
 ![top, routed in nine passes](runs/ldpc_cluster_route.png)
 
@@ -44,34 +49,36 @@ failing test, given in its commit message. Coverage (99.8% of lines and branches
 | --- | --- | --- | --- |
 | BG1 iteration at Zc = 384, 32 lanes | at most 4,300 cycles | 4,067 (bench), 3,944 (model and core bench) | `runs/verification.rst`, `runs/model_cycles.rst` |
 | Full memory test | at most 25,000 cycles | 20,320 | `runs/verification.rst` |
-| Setup at SS, 1.0 GHz, `func` | slack at least 0 | partition -64.7 ps after two routing passes (flow SDC, extracted); top -257.8 ps after nine routing passes, on the partition's tree views (estimate) | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
-| Hold at SS and FF, every mode | slack at least 0 | partition -188.5 ps (SS), -180.3 ps (FF) after two routing passes, the same in its sign-off run, hold repaired at the tree only; top -300.9 and -246.3 ps after routing (estimate) | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
-| `shift`, `capture`, `bist` closed | slack at least 0 | after routing, flow views by level: `shift` setup +7,659 ps in the partition and +238.6 ps at the top, hold -96.5 and -225.2 ps at SS; `capture` and `bist` as `func` | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
+| Setup at SS, 1.0 GHz, `func` | slack at least 0 | partition -110.5 ps after repair and a second route (flow SDC, extracted); top -257.8 ps after nine routing passes, on the partition's tree views (estimate) | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
+| Hold at SS and FF, every mode | slack at least 0 | partition -23.1 ps (SS), -44.3 ps (FF) after repair on the extracted first route and a second route (-188.5 and -180.3 ps before); top -300.9 and -246.3 ps after routing (estimate) | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
+| `shift`, `capture`, `bist` closed | slack at least 0 | after routing, flow views by level: `shift` setup +7,527 ps in the partition and +238.6 ps at the top, hold +30.3 ps (SS) and -40.1 ps (FF) in the partition, -225.2 ps at SS at the top; `capture` and `bist` as `func` | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
 | Partition | square, 54% utilization | 321.84 um square, 53.7% placed, 57% after the tree and hold buffers | `runs/route_ldpc_core.rst` |
 | Block outline | 1.4:1, channels at most 12 um | 943.92 x 673.92 um (1.401), 10 um channels | `runs/route_ldpc_cluster.rst` |
-| Cells | 27,000 per core, 12,000 top (estimates) | 64,572 and 34,660 at synthesis; 66,038 placed in the partition; 83,495 and 70,543 after routing, fillers and taps aside | `runs/synthesis.rst`, `runs/route_ldpc_core.rst`, `runs/own_checks.rst` |
+| Cells | 27,000 per core, 12,000 top (estimates) | 64,572 and 34,660 at synthesis; 66,038 placed in the partition; 92,500 (partition, after the repair) and 70,543 after routing, fill and taps aside | `runs/synthesis.rst`, `runs/route_ldpc_core.rst`, `runs/own_checks.rst` |
 | SLVT share | at most 28% | 0% (RVT and LVT only) | `runs/route_ldpc_core.rst` |
 | Scan | 8 chains a level, within 5% | 8 x 1,269 to 1,270 in the partition, 8 x 1,050 to 1,051 top segments; every chain of both routed netlists shifts (6,126 to 6,131 cycles a top chain) | `runs/own_checks.rst` |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.59% VDD and 0.60% VSS (sign-off, workload power), 0.75% VSS in the project check at 1.25 times decode; top 0.78% VDD and 0.79% VSS (sign-off, workload power, estimate on typical SRAM views), 1.79% VDD in the project check at 1.25 times BIST (VSS not yet solved) | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst`, `runs/own_checks.rst` |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.59% VDD and 0.60% VSS (sign-off, workload power), 0.74% VSS in the project check at 1.25 times decode, at a row end whose VSS strap the grid builder drops; top 0.78% VDD and 0.79% VSS (sign-off, workload power, estimate on typical SRAM views), 1.79% VDD and 1.74% VSS in the project check at 1.25 times BIST | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst`, `runs/own_checks.rst` |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | `runs/verification.rst` |
 | Coverage | 90% lines and branches | 99.8% of lines, 99.8% of branches | `runs/verification.rst` |
 
 Open items are listed in `signoff/pending` and in the run records. The main ones:
 
-- The partition's detailed route: 9,397 violations after two passes (mostly M2 and M3 spacing and end-of-line), at
-  24 GB and 38 minutes a pass. The top's took nine passes (2 h 25 min, 39.7 GB) and left 206.
-- Hold at both levels: no hold repair follows routing. The partition's tree spreads its registers' arrivals over
-  365 ps at SS after routing, and the worst hold misses are scan paths between registers 250 ps apart at FF. The
-  top's tree has 812.6 ps of skew. Its clock enters on the west edge and runs about 330 um along the channel to the
-  spine, and the timing-driven global placement put four buffers on that net.
-- The top's back end rests on the partition's views of its tree database (`CORE_VIEWS=cts_views`); the default flow
-  takes the routed partition's views.
-- The top's final database holds 6.2 million filler cells, on which the sign-off command's process grew to 46.1 GB
-  in its routing, drc and lvs checks and was stopped by the kernel. Decap cells placed ahead of detailed routing would
-  fill the same rows with several times fewer instances. The flow writes the logical netlist without fillers (the
-  final stages have not been rerun with it).
-- The top is laid out against the placed partition's abstract, while sign-off compares the routed one (`macros`), and
-  the repairs after placement removed the buffers of 11 top ports (`electrical`).
+- The partition's clock tree: its gated branches arrive 443.7 to 813.7 ps at SS after the second route, and the skew
+  between a deep gated branch and the shallow ungated one is most of the -110.5 ps setup miss and of the hold misses
+  left; its gated leaves have 238.2 ps of clock slew at TT against 60. The top's tree has 812.6 ps of skew. Its clock
+  enters on the west edge and runs about 330 um along the channel to the spine, and the timing-driven global
+  placement put four buffers on that net.
+- The partition's second route leaves 346 router violations, 254 of them in one 20 um square over the FIFO stack. The
+  top's route left 206 after nine passes, and the top has had no repair after routing (`ECO_LEVELS` holds only the
+  partition).
+- The top's routing, drc and lvs checks have not reported. With the final stage's decoupling fill the top holds
+  668,649 fill cells instead of 6.2 million, but the command's process still reached 29.4 GB beside another run and
+  was stopped by the kernel; the checks need the machine to themselves.
+- The top's back end rests on the partition's views of its tree database (`CORE_VIEWS=cts_views`) and is laid out
+  against the placed partition's abstract, while sign-off compares the routed one (`macros`). No port buffers are
+  placed on purpose at either level, so 11 top ports and 4 partition ports meet logic directly (`electrical`).
+- The partition's grid drops the VSS strap at one row end (x = 196.02 um), where the project IR check finds its worst
+  VSS drop (`runs/power_grid.rst`), and sign-off reads 0.6% at the FIFO SRAMs against 0.5%.
 - The FIFO stack next to the partition's spine edge crowds M6 (`doc/design_review.rst` F2), and the floorplan script
   orders its macros by netlist order (F3).
 - Port registers against their mean clock arrival (sign-off bar) in both levels.
