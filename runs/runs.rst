@@ -168,7 +168,7 @@ routing.
      - -10,840
      - -300.9 ps SS, -246.3 ps FF
      - not judged
-     - routing, drc and lvs not reported (46.1 GB)
+     - lvs 22 shorts, routing 46 shorts (decoupling fill); drc not reported
      - IR 0.78% VDD, 0.79% VSS
    * - repair on the extracted route, second route, six passes (``route_ldpc_core.rst``)
      - ``ldpc_core``

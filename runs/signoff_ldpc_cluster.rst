@@ -45,7 +45,21 @@ The final stage now fills the rows with decoupling cells ahead of plain fillers 
 top's fill from 6,239,969 to 668,649 cells and the command's shape table from 578 MB to 158 MB. ``--only
 routing,drc,lvs -j 2 --out build/signoff/top_route_decks2`` on that database ran beside the partition's second
 detailed route (about 20 GB); the command's process reached 29.4 GB and was stopped by the kernel after 24 minutes,
-before any of the three reported. They have not yet run alone on it.
+before any of the three reported.
+
+The top's GDS was then merged again with the partition's GDS of its second route (``route_ldpc_core.rst``), and
+``--only routing,drc,lvs -j 2 --out build/signoff/top_route_decks3`` ran with nothing else large beside it for its
+first hour:
+
+- ``lvs`` (1,987 s): 6 of 7 items pass; 22 shorts traced in the GDS, among them ``VSS`` and ``VDD`` to nets of
+  ``u_staging`` (``ram_wdata[238]`` of both banks) and ``u_sched_store`` to ``u_staging``, in the spine. The
+  partition is traced to its pins only.
+- ``routing`` (3,452 s): 4 of 6 items pass; 46 shorts, all named ones on M2 around x 472 to 475 um, y 411 to 415 um
+  in ``u_staging``. The rules item failed with an error: one of the command's tile sessions (``tile17-5``) was killed
+  by the kernel when a run of the partition's next build was started beside it, so the rule markers of the top
+  have no count. That run was stopped, and ``--only routing --out build/signoff/top_routing4`` was started alone
+  with the drc check of ``top_route_decks3``; neither had reported when this record was written.
+- ``drc`` had not reported after two and a half hours.
 
 ``levels`` fails because the partition's own run (``signoff_ldpc_core.rst``) ends in FAIL. ``goals`` and ``record``
 need the figures of a whole run: the bench figures that ``goals`` judges were measured in ``top_funclogic`` (4,067

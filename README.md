@@ -31,8 +31,8 @@ TT), electrical (52 slew pins, 4 unbuffered ports) and ir (0.60%) open in `signo
 `runs/signoff.csv`, and its verdict reads FAIL only on the pending row of `record`, since removed. The top does not fit
 a whole run in the machine's 47 GB, so its checks were run in six parts (`runs/signoff_ldpc_cluster.rst`): every
 function and logic check passes, as do placement, grid, power, ir (0.78% VDD, 0.79% VSS), corners, parasitics, sdc,
-constrained, exceptions and lock. Slack, clocks, electrical, macros and levels fail, and routing, drc and lvs have
-not reported.
+constrained, exceptions and lock. Slack, clocks, electrical, macros and levels fail; lvs (22 shorts) and routing (46
+shorts, rule count lost) are open, and drc has not reported.
 
 ### RTL freeze
 
@@ -71,9 +71,9 @@ Open items are listed in `signoff/pending` and in the run records. The main ones
 - The partition's second route leaves 346 router violations, 254 of them in one 20 um square over the FIFO stack. The
   top's route left 206 after nine passes, and the top has had no repair after routing (`ECO_LEVELS` holds only the
   partition).
-- The top's routing, drc and lvs checks have not reported. With the final stage's decoupling fill the top holds
-  668,649 fill cells instead of 6.2 million, but the command's process still reached 29.4 GB beside another run and
-  was stopped by the kernel; the checks need the machine to themselves.
+- The top's layout checks: with the final stage's decoupling fill (668,649 fill cells instead of 6.2 million) lvs
+  reported 22 shorts and routing 46 shorts, all in the spine's staging logic; routing's rule count was lost to a
+  memory kill beside another run and drc had not reported after two and a half hours.
 - The top's back end rests on the partition's views of its tree database (`CORE_VIEWS=cts_views`) and is laid out
   against the placed partition's abstract, while sign-off compares the routed one (`macros`). No port buffers are
   placed on purpose at either level, so 11 top ports and 4 partition ports meet logic directly (`electrical`).
