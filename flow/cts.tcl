@@ -55,6 +55,71 @@ foreach inst [$block getInsts] {
 }
 puts "Delay buffers bypassed: $bypassed"
 
+# LEAF NETS
+# A clock gate with 200 registers or fewer gets no sink clustering, and its H-tree stops at 15 sinks a leaf however far
+# apart they stand. The lanes spread each position gate's 32 registers over about 100 x 200 um, so one leaf buffer drove
+# 10 registers over 70 x 125 um of wire, and their clock edge took 268 ps at TT whatever the corner. Each leaf net whose
+# registers see more than 35 ps is split into groups of at most 30 um half perimeter and 12 loads, and each group gets a
+# copy of the leaf buffer at its centre, fed from the same net, so that the tree keeps its depth.
+proc load_groups {loads span {limit 12}} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] == 1 || ($width + $height <= $span && [llength $loads] <= $limit)} {
+    return [list $loads]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $span $limit] \
+    [load_groups [lrange $sorted $half end] $span $limit]]
+}
+
+estimate_parasitics -placement
+set slow_nets {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] && [get_property $pin slew_max] > 35.0} {
+    dict set slow_nets [sta::sta_to_db_net [get_nets -of_objects $pin]] 1
+  }
+}
+set copies 0
+foreach net [dict keys $slow_nets] {
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    error "clock net [$net getName] is not driven by a buffer"
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+    }
+  }
+  set input_net [[$driver findITerm A] getNet]
+  set groups [load_groups $loads [expr {30 * $dbu}]]
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    if {$group eq [lindex $groups 0]} {
+      $driver setLocation $x $y
+      continue
+    }
+    set name "[$driver getName]_split_$copies"
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set output_net [odb::dbNet_create $block $name]
+    $output_net setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm Y] connect $output_net
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $output_net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+}
+puts "Leaf nets split: [dict size $slow_nets], buffer copies: $copies"
+
 # SRAMS ON THE REGISTER TREE
 # Hung on the nearest leaf, the SRAMs were clocked 150 ps after the registers that write them, and hold repair faced
 # 8,267 endpoints. Hung straight on upper nets of the tree, their load slowed whole branches. So each SRAM gets a clock
@@ -178,7 +243,7 @@ estimate_parasitics -placement
 # Hold is repaired with a margin, since a partition's hold reads 4 to 6 ps worse in flat timing than alone.
 report_scenes $reports/pre_repair.txt
 repair_design
-repair_timing -setup -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(REPAIR_ITERATIONS)
+repair_timing -setup -skip_buffer_removal -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(REPAIR_ITERATIONS)
 # At a buffer share of 20% the repair of the partition stopped (RSZ-0060) after 16,942 buffers, with the input port
 # registers' paths still 217 ps short, so the share is raised to carry the database on; see runs/route_ldpc_core.rst.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40

@@ -29,7 +29,7 @@ repair_design
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10} message]} {
   puts "WARNING: hold repair stopped: $message"
 }
-repair_timing -setup -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(REPAIR_ITERATIONS)
+repair_timing -setup -skip_buffer_removal -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(REPAIR_ITERATIONS)
 
 set locked {}
 foreach inst [$block getInsts] {

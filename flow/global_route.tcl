@@ -36,7 +36,7 @@ global_route -end_incremental {*}[lrange $congestion 2 end] -congestion_report_f
 
 # TIMING REPAIR
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(REPAIR_ITERATIONS)
+repair_timing -setup -skip_buffer_removal -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(REPAIR_ITERATIONS)
 # Hold was repaired at the tree. On a route that keeps overflow, hold repair found 2,192 endpoints and made no
 # recorded progress in 30 minutes, so there it is skipped. A repair that reaches its buffer limit (RSZ-0060) keeps the
 # buffers it inserted. The misses left stand in the stage's timing report.

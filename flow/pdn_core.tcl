@@ -19,23 +19,54 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # ROW END STRAPS
 # Rows that end against a macro halo would otherwise be fed from a strap up to 2.7 um in from their end, so one more M5
 # pair stands over the endcaps at each such end. The first strap's centre sits 0.08 um inside a west end and 0.272 um
-# inside an east end, which keeps the 0.312 um pair over the row.
+# inside an east end, which keeps the 0.312 um pair over the row. Where the regular pair of the 2.7 um pitch would
+# stand closer than its spacing, the grid builder drops the end strap that collides: at the west end x = 196.02 um the
+# VSS strap went, and the project IR check found its worst VSS drop next to it (0.75% against 0.5%). Such an end pair
+# moves inward past the regular pair, or is left out where the regular pair already stands on the row. The builder
+# also dropped a moved VSS strap 0.072 and 0.132 um from the regular VDD strap and kept it at 0.172 um, so a moved pair
+# keeps 0.172 um from the regular one.
 set core_box [$block getCoreArea]
+set pair [expr {round(0.312 * $dbu)}]
+
+set clearance [expr {round(0.172 * $dbu)}]
+set pitch [expr {round(2.7 * $dbu)}]
+# Left edge of the first regular pair (its first strap's centre is at the 0.3 um offset)
+set first [expr {[$core_box xMin] + round(0.24 * $dbu)}]
+proc regular_pair {x} {
+  # Left edge of the regular pair nearest to x
+  upvar pitch pitch first first
+  return [expr {$first + round(double($x - $first) / $pitch) * $pitch}]
+}
 set row_ends {}
+set moved {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box xMin] > [$core_box xMin]} {
-    dict set row_ends [expr {[$box xMin] + round(0.08 * $dbu)}] west
+    set left [expr {[$box xMin] + round(0.02 * $dbu)}]
+    set r [regular_pair $left]
+    if {$left < $r + $pair + $clearance && $r < $left + $pair + $clearance} {
+      if {$r >= [$box xMin]} { continue }
+      set left [expr {$r + $pair + $clearance}]
+      dict set moved $left 1
+    }
+    dict set row_ends [expr {$left + round(0.06 * $dbu)}] west
   }
   if {[$box xMax] < [$core_box xMax]} {
-    dict set row_ends [expr {[$box xMax] - round(0.272 * $dbu)}] east
+    set left [expr {[$box xMax] - round(0.332 * $dbu)}]
+    set r [regular_pair $left]
+    if {$left < $r + $pair + $clearance && $r < $left + $pair + $clearance} {
+      if {$r + $pair <= [$box xMax]} { continue }
+      set left [expr {$r - $clearance - $pair}]
+      dict set moved $left 1
+    }
+    dict set row_ends [expr {$left + round(0.06 * $dbu)}] east
   }
 }
 foreach x [lsort -integer [dict keys $row_ends]] {
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -number_of_straps 1 \
     -offset [expr {($x - [$core_box xMin]) / double($dbu)}]
 }
-puts "Row end strap pairs: [dict size $row_ends]"
+puts "Row end strap pairs: [dict size $row_ends], [dict size $moved] of them moved past a regular pair"
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

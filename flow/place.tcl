@@ -2,6 +2,14 @@ source [file dirname [info script]]/setup.tcl
 read_constraints $::env(SDC)
 set reports $::env(REPORT_DIR)
 
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching port and the logic. Each signal port gets one here, and every later
+# setup repair runs with -skip_buffer_removal, whose buffer removal had taken the buffers of 11 ports at the top and 7
+# in the partition (and would take hold buffers too). Marked dont_touch instead, the buffers stopped repair_design from
+# buffering the nets behind them (RSZ-3006). The clock port is left to the tree builder.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+
 # DESIGN REPAIR
 # The clock port's net is left to the tree builder. The two buffers that it still carries come from the timing-driven
 # global placement (runs/route_ldpc_core.rst).
@@ -21,7 +29,7 @@ check_placement -verbose
 # Repair works on the worst endpoint only, since a full TNS pass over thousands of near-equal endpoints does not end
 # in useful time.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 0 -max_iterations $::env(REPAIR_ITERATIONS)
+repair_timing -setup -skip_buffer_removal -repair_tns 0 -max_iterations $::env(REPAIR_ITERATIONS)
 global_connect
 detailed_placement
 check_placement -verbose

@@ -60,8 +60,8 @@ Routed levels
 -------------
 
 The final databases of ``route_ldpc_core.rst`` (two routing passes, and where a row says so the second route after
-repair) and ``route_ldpc_cluster.rst`` (nine passes, on the partition's tree views) were checked as follows. The flat
-timing of both levels has not been run on the partition's second route.
+repair, or the third build) and ``route_ldpc_cluster.rst`` (nine passes, on the partition's tree views) were checked as
+follows. The flat timing of both levels has not been run on the partition's second route or third build.
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +98,13 @@ timing of both levels has not been run on the partition's second route.
        Run again alone (``--out build/checks/ir_top2``, 2 h 21 min): the top passes all four, VDD 0.364% and 1.786%,
        VSS 0.316% (decode) and 1.743% (BIST, worst in ``u_egress`` at (524.4, 603.7) um); the partition repeated its
        figures, so the script still ends failed on the partition's decode VSS
+   * - the three scripts above on the partition's third build (``route_ldpc_core.rst``, "Third build")
+     - ``check_floorplan.tcl STAGE=final`` 16 of 16 (98,047 cells, SLVT 0%, 8 chains of 1,269 to 1,270);
+       ``scan_shift.sh`` pass (1,334 shift cycles, every chain with its netlist's length and polarity);
+       ``ir_check.sh --levels ldpc_core --out build/checks/ir_next`` (power table of the third sign-off run) passes
+       all four: decode 89.0 mW and BIST 202.6 mW after the factor of 1.25; VDD 0.231% (decode) and 0.291% (BIST),
+       VSS 0.266% (decode) and 0.296% (BIST), against 0.5%. The decode VSS worst point, 0.74% on the second route
+       beside the row end whose VSS strap was dropped, is gone with the row-end fix (``power_grid.rst``)
 
 On the top's first final database the gate checks of ``check_floorplan.tcl`` and ``scan_shift.sh`` failed on four of
 the eight ``scan_out`` gates: timing repair had swapped the AND2's inputs, so the chain came in on B and ``scan_en``

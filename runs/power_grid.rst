@@ -169,9 +169,12 @@ ends keep both straps.
 
 On the grid stage alone, moving such an end pair past the regular pair gave the missing strap back once it stood
 0.172 um from the regular VDD strap; at 0.072 and 0.132 um the builder dropped it again. With that rule the end at
-196.02 um reads ``VSS 196.204 (593)`` and ``VDD 196.396 (592)``, and the other row ends are unchanged. The levels of
-``route_ldpc_core.rst`` and ``route_ldpc_cluster.rst`` were built on the grid without this change; it needs a new
-build of the partition from its grid stage, which has not been completed.
+196.02 um reads ``VSS 196.204 (593)`` and ``VDD 196.396 (592)``, and the other row ends are unchanged. The rule is
+in ``flow/pdn_core.tcl``; where the regular pair already stands on the row, the end pair is left out. The third
+build of the partition (``route_ldpc_core.rst``) is the first on this grid: its grid stage reported 12 end pairs, one
+of them moved. On its final database the project IR check reads VSS 0.266% in decode and 0.296% in BIST (0.74% and
+0.41% on the route before), and VDD 0.231% and 0.291% (``own_checks.rst``). The top's grid (``flow/pdn_cluster.tcl``)
+was not changed.
 
 The sign-off ``ir`` check of the partition reads its worst points elsewhere, at the FIFO SRAMs ``u_vfifo/g_part[2]``
 and ``[3]`` near x = 254 um (0.60% VSS and 0.59% VDD against 0.5%, ``signoff_ldpc_core.rst``), so the missing strap

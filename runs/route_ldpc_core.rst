@@ -381,15 +381,93 @@ removing the plain fillers that earlier stages placed. The partition's final dat
 ``scripts/check_floorplan.tcl STAGE=final`` passes 16 of 16 on it (92,500 cells, SLVT 0%, 8 chains of 1,269 to
 1,270). The layout picture is ``ldpc_core_route.png``.
 
+Third build: row-end straps, port buffers and split leaves
+----------------------------------------------------------
+
+The partition was built again from its grid stage with three changes, each from a finding above
+(``make ldpc_core-edrt THREADS=8 ALLOW_CONGESTION=1 DRT_END_ITERATION=1``, in stages across two sessions, then
+``make ldpc_core-final`` and ``-final_views``):
+
+- ``flow/pdn_core.tcl``: an end pair of row-end straps that would stand within its spacing of a regular pair moves
+  past it, or is left out where the regular pair already stands on the row (``power_grid.rst``). The grid stage
+  reported 12 end pairs, one of them moved.
+- ``flow/place.tcl``: ``buffer_ports -inputs -outputs`` puts a BUFx2 on every signal port (338 inputs, 89 outputs),
+  and every later setup repair runs with ``-skip_buffer_removal``. With ``dont_touch`` on the buffers instead,
+  ``repair_design`` stopped with RSZ-3006.
+- ``flow/cts.tcl``: the leaf split tried above, on the tree of this build: 98 leaf nets, 398 buffer copies.
+
+.. list-table:: Third build of the partition (flow SDC; placement, global-route or extracted parasitics as each row says)
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS / TNS at SS
+     - Hold WNS / TNS at SS
+     - Hold WNS / TNS at FF
+   * - placed (ideal clocks, 247 s)
+     - -2.5 / -5.8
+     - not timed
+     - not timed
+   * - tree, before repair
+     - -119.1 / -27,471
+     - -153.3 / -57,269
+     - -153.0 / -170,759
+   * - tree, after repair (2,962 hold buffers, 1,150 s)
+     - +0.8 / 0
+     - -83.7 / -1,264
+     - -100.5 / -7,076
+   * - global route, after setup repair (overflow 0, 2,052 s)
+     - -34.3 / -62.4
+     - -147.7 / -13,650
+     - -131.2 / -40,137
+   * - first route, two passes (10,021 violations, 5,776 s, 6 threads), extracted (``eco``, before repair)
+     - -22.7 / -81.0
+     - -132.9 / -8,387
+     - -116.8 / -27,624
+   * - after repair (``eco``, own estimate, 380 s)
+     - +0.5 / 0
+     - +23.9 / 0
+     - +20.0 / 0
+   * - second global route, after setup repair (overflow 0, 819 s)
+     - -56.3 / -57.9
+     - -186.7 / -13,386
+     - -216.1 / -111,418
+   * - second route, six passes (7,611 s, 8 threads), extracted (``final``)
+     - -20.7 / -280.9
+     - -135.4 / -3,072
+     - -165.0 / -47,682
+
+The repair on the extracted first route inserted 7,180 hold buffers on 3,140 endpoints and 9 slew buffers; 7,189
+cells were added in all. The second detailed route counted 45,007, 11,136, 8,656, 930, 367 and 151 violations in its
+six passes, against 346 left by the route before; of the 93 markers in its report, 55 lie at x 100 to 120 um, y 60 to
+80 um and 14 over the FIFO stack (x 240 to 260 um, y 80 to 120 um). The final database holds 210,419 fill cells and
+35,305 repair buffers (30,125 in the route before).
+
+The first sign-off start on this database stopped in every check that reads its netlist: the leaf copies shared their
+names with their output nets, which Verilog does not allow, and those 398 nets had no parasitics. ``flow/final.tcl``
+now renames every net that shares its name with an instance (suffix ``_net``); the final stage was run again (398
+nets renamed) and the figures here are from that run.
+
+Per mode on the final database (SS / FF): ``func``, ``capture`` and ``bist`` setup -81.4 / +178.2 ps, hold -135.4 /
+-165.0 ps; ``shift`` setup +7,546.7 / +7,731.7 ps, hold +40.7 / -144.8 ps. The worst setup paths end on the ``llr_data``
+port registers (``llr_data_q``). The clock tree's latency at SS runs from 459.2 to 974.0 ps: its latest sink is the
+clock pin of the SRAM ``u_cm_mem/g_tier[2].g_column[0]``, whose buffer the tree stage fed from a net at 505.8 ps, 68.6
+um away (the SRAMs' buffers stood a median 35.2 um and at most 266.6 um from their nets). Why that pin ends 400 ps later
+has not been traced. The worst hold paths at FF run from the FIFO's write-address registers (``u_vfifo``, ungated, 323.7
+ps) into ``u_cn_lanes/hard_read`` (a gated branch, 685.6 ps), on scan inputs. Against the route before, setup improved
+by 30 ps in ``func`` (90 ps with the flow SDC) and the router left fewer violations, while hold lost 112 ps at SS and
+121 ps at FF: the repair on the first route's extraction brought hold to +20 ps, and after the second route the gated
+and ungated branches lie apart again; why they moved more than on the route before has not been traced.
+
 Open
 ----
 
-- Detailed routing: 346 violations after six passes of the second route, 254 of them over the FIFO stack
-  (``doc/design_review.rst``, F2).
-- Timing after the second route: setup -110.5 ps at SS, hold -23.1 ps at SS and -44.3 ps at FF. A second repair on
-  this route would need a third route of about 2.5 hours; it has not been run.
-- Clock slew on the gated leaves (268 ps at TT on the first route), and the balance of shallow against deep gated
-  branches (latency 443.7 to 813.7 ps at SS after the second route), which sets the worst setup and hold paths.
-- Clock: the clock port's net keeps two buffers from the timing-driven global placement; in the bypass trial the port
-  registers other than ``llr_data_q`` arrived 66 to 76 ps before the mean, against the sign-off bar for port registers.
-- The VSS row-end strap that the grid builder drops at x = 196.02 um (``power_grid.rst``).
+- The third build's final database: setup -81.4 ps in ``func`` at SS (``llr_data`` port registers), hold -135.4 ps at
+  SS and -165.0 ps at FF (gated against ungated branches and late SRAM clocks after the second route), 151 router
+  violations after six passes.
+- The balance of shallow against deep gated branches, and SRAM clocks hung from long wires (latency 459.2 to 974.0
+  ps at SS on the third build's second route).
+- The FIFO stack beside the spine edge (``doc/design_review.rst`` F2), and the macro order of the floorplan script
+  (F3).
+- Hold moves between the repair on the first route's extraction and the second route (+20 ps after repair, -135 ps
+  at SS extracted on the third build). A repair on the second route would need a third route of about 2.5 hours.
+- Clock: the clock port's net keeps two buffers from the timing-driven global placement.

@@ -179,6 +179,15 @@ routing.
      - 35 at the second global route
      - 346 (router, after six passes)
      - 5,327 hold buffers; 213,384 fill cells with decaps
+   * - third build: row-end straps, port buffers, leaf split; repair and second route (``route_ldpc_core.rst``)
+     - ``ldpc_core``
+     - second detailed route, final database (extracted)
+     - -20.7 (flow SDC), -81.4 (``func``)
+     - -280.9
+     - -135.4 ps SS, -165.0 ps FF
+     - 0 at both global routes
+     - 151 (router, after six passes)
+     - 7,180 hold buffers at ``eco``; 35,305 repair buffers in all
 
 Other records: ``model_cycles.rst`` (cycle model by cause), ``verification.rst`` (testbench, coverage and mutants),
 ``own_checks.rst`` (the project's own checks), ``power_grid.rst`` (grids against the IR targets),

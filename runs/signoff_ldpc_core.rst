@@ -195,3 +195,65 @@ violations over the FIFO stack (design review F2), where the second route's glob
 and most of the hold misses follow the gated-branch imbalance of the tree (``route_ldpc_core.rst``). The port
 registers' spread and the leaf slew are those of the tree as built, which the repair does not touch. The four
 ``scan_out`` ports are driven straight from their chains' last cells, since the flow places no port buffers. The IR figure is unchanged, since the grid and the SRAM currents are.
+
+Third full sign-off run
+-----------------------
+
+``signoff run signoff/ldpc_core.toml -j 6 --record`` (signoff 1.6d) ran on the final database and GDS of the
+partition's third build (``route_ldpc_core.rst``, "Third build"), after the net renaming of ``flow/final.tcl``. A first
+start on the same database before the renaming was stopped: every check that reads the netlist ended in a Yosys error
+("Cannot add cell ... a signal with the same name"), and ``parasitics`` found 384 nets without parasitics. The run was
+made in a second checkout of the same files outside ``/work``, where no lock folder lies beside it, so ``lock`` read
+not applicable and ``record`` wrote ``runs/signoff.csv`` without comparing it; ``signoff run signoff/ldpc_core.toml
+--only lock`` from this checkout then passed (2 of 2). Verdict, after 54 min:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ldpc_core (not signed off): 19 passed; open: routing, ir, drc, lvs, slack, clocks, electrical;
+   not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table:: Open checks, second run against third
+   :header-rows: 1
+
+   * - Check
+     - Second run (second route)
+     - Third run (third build)
+   * - ``routing``
+     - 334 rule markers in 21 rules, 73 shorts, no open
+     - 141 rule markers in 14 rules, 34 shorts, no open; 67 markers at x 100 to 120 um, y 60 to 80 um, 30 at x 60
+       to 80 um, y 160 to 180 um, 13 over the FIFO stack
+   * - ``drc``
+     - 18 markers in six rules, over the FIFO stack
+     - 4 markers in two rules (``M4.AUX.3`` 2 at x 112.0 um, y 75.1 um; ``M4.S.1`` 2 at x 68.9 um, y 171.7 um), in
+       218 of 1,089 windows
+   * - ``lvs``
+     - 33 shorts
+     - 19 shorts, VDD and VSS to signal nets among them, at the routing markers' places
+   * - ``slack``
+     - setup -110.5 ps (SS, 164 endpoints); hold -23.1 (SS), -27.5 (TT), -44.3 ps (FF, 128 endpoints)
+     - setup -82.2 ps (SS, 280 endpoints, ``llr_data[47]`` to ``llr_data_q[47]``); hold -135.4 (SS, 142
+       endpoints), -144.8 (TT, 495), -165.0 ps (FF, 1,321, ``u_vfifo`` write address into ``u_cn_lanes/hard_read``
+       scan inputs), the same in every mode; output hold -19.9 ps at FF (11 of 89, ``scan_out[6]``)
+   * - ``clocks``
+     - clock slew 238.2 ps at TT (711 of 10,158 pins); port registers 100.7 ps from the mean at SS (250 of 414)
+     - clock slew 109.8 ps at TT (13 of 10,158 pins); port registers 129.7 ps from the mean at SS (416 of 416,
+       ``bist_fail[0]`` early), 109.4 at TT, 98.2 at FF
+   * - ``electrical``
+     - 52 pins over the slew limit at SS (worst 0.609 ns); 4 ports without a buffer
+     - 118 pins over at SS, 70 at TT, 67 at FF, the worst on clock nets (``wire15394/A`` 0.913 ns,
+       ``sram_clock_buffer_16/A`` 0.893 ns); every switching port has a buffer
+   * - ``ir``
+     - 0.59% VDD, 0.60% VSS, at the FIFO SRAMs
+     - 0.59% VDD, 0.60% VSS, at the FIFO SRAMs ``u_vfifo/g_part[3]`` and ``[2]``
+
+The recorded figures (``runs/signoff.csv``) include setup slack -0.082 ns, hold slack -0.165 ns, 262.3 mW and
+1,121,560 um of wire. The partition's own checks on the same database: floorplan and scan targets 16 of 16 (98,047
+cells, SLVT 0%, 8 chains of 1,269 to 1,270), and every chain shifts (``own_checks.rst``).
+
+Read against the second run: the port buffers closed the ports item of ``electrical``; the split leaves took clock
+slew from 238.2 to 109.8 ps; the router's markers, the drc windows' markers and the lvs shorts fell by half or more
+and moved away from the FIFO stack. Hold and the port registers' spread got worse: the ungated port registers arrive
+130 ps before the mean, and the second route moved the gated branches apart after the repair on the first route had
+closed hold (``route_ldpc_core.rst``). The slew misses that ``electrical`` lists first are on clock nets that the
+tree stage hung from long wires (an SRAM's clock buffer and a repair buffer ahead of it). The IR figure is unchanged:
+the row-end strap fix acts on the project check's worst point, not on sign-off's, which lies at the FIFO SRAMs.
