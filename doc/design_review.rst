@@ -193,7 +193,8 @@ Floorplan change of the partition
 
 The placement of the check-message macros was changed after the partition's first global route, and the change was
 reviewed in the same way, from the requirements, the specification, the RTL and the old route's reports, by a
-reviewer who had no part in it. F1 is the fault that the change fixes. F2 and F3 were found by the review and are open.
+reviewer who had no part in it. F1 is the fault that the change fixes. F2 and F3 were found by the review; their fixes are in the flow, and the build
+that carries them is not finished.
 
 .. list-table::
    :header-rows: 1
@@ -216,12 +217,16 @@ reviewer who had no part in it. F1 is the fault that the change fixes. F2 and F3
      - M6 is the only horizontal layer over the FIFO stack next to the spine edge (x 248 to 258 um), and 10.5% of the
        old route's overflow lay there. The change leaves it in place.
      - minor
-     - Open. A logic gap of about 10.8 um in the stack would give it M2 and M4.
-     - global route of the partition
+     - The four FIFO macros stand two by two, backs abutting, from y 2.16 to 58.24 um, below the southern gap between
+       the tiers (``flow/floorplan_core.tcl``). In the flow; the build that carries it had reached global route, and
+       its detailed route is not finished.
+     - global route of the fourth build (``runs/route_ldpc_core.rst``); the routers' markers once routed
    * - F3
      - The macro list of the floorplan script is sorted by the indices in the instance names, which the script does
        not find in the escaped names, so the order is the netlist's. A netlist in another order would place the
        groups wrongly without an error.
      - minor
-     - Open: strip the escapes before matching and stop on an empty or repeated index.
-     - none yet
+     - ``macros_matching`` (``flow/setup.tcl``) strips the escapes before it reads the indices, and stops on a macro
+       without an index or on two with the same indices. On this netlist the order is unchanged.
+     - a session on the fourth build's floorplan: the ``u_llr_mem`` macros come in index order, ``macros_matching *``
+       stops on repeated indices, and a macro added without an index stops it (``runs/route_ldpc_core.rst``)

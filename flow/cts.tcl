@@ -120,11 +120,164 @@ foreach net [dict keys $slow_nets] {
 }
 puts "Leaf nets split: [dict size $slow_nets], buffer copies: $copies"
 
+# GATED BRANCH BALANCE
+# The tree builder gives each clock gate a tree of its own, and a gate over a thousand registers spread over the lanes
+# ends 150 to 200 ps later than one over the 32 registers of a queue entry or than the ungated registers: on the second
+# route of the partition its groups' mean arrivals at SS ran from 528 to 773 ps, and paths between early and late groups
+# set both the worst setup miss and most of the hold buffers. Each early group is padded at its root, the gate's clock
+# pin or the top of the ungated register tree, with a chain of tree buffers until its mean arrival at SS lies within
+# half a buffer of the
+# latest group's before padding. Only groups of at least 100 registers set that target.
+proc clock_group_root {iterm} {
+  # The first clock gate upstream of a register's clock pin, or the register tree's root net for ungated registers
+  set net [$iterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst findITerm CLK]
+    }
+    if {[$net getName] eq "clk_regs"} {
+      return $net
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      error "clock path through [$inst getName] ([[$inst getMaster] getName]) is neither buffer nor gate"
+    }
+    set net [$input getNet]
+  }
+}
+
+proc clock_group_means {} {
+  set groups {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set root [clock_group_root [$inst findITerm [get_property $pin lib_pin_name]]]
+    dict lappend groups $root [get_property $pin arrival_max_rise]
+  }
+  set means {}
+  dict for {root arrivals} $groups {
+    dict set means $root [list [llength $arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  }
+  return $means
+}
+
+proc clock_group_name {root} {
+  if {[string match *Net* $root]} {
+    return "tree below [$root getName]"
+  }
+  return [[$root getInst] getName]
+}
+
+proc pad_clock_root {root count index_var} {
+  upvar 1 $index_var index
+  global block
+  set master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+  if {[string match *Net* $root] && [$root getName] ne "clk_regs"} {
+    puts "Clock group below [$root getName] is not padded"
+    return
+  }
+  if {[string match *Net* $root]} {
+    # Ungated tree: the chain goes between clk_regs and its single load
+    set loads [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      error "clk_regs has [llength $loads] loads, expected one"
+    }
+    set load [lindex $loads 0]
+  } else {
+    set load $root
+  }
+  set net [$load getNet]
+  lassign [$load getAvgXY] found x y
+  $load disconnect
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $block $master clock_pad_$index]
+    set output [odb::dbNet_create $block clock_pad_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+    incr index
+  }
+  $load connect $net
+}
+
+# The top is not balanced this way: its partitions' clock pins carry the partitions' own latency, which these groups
+# do not count, and the tree builder balances the top's registers against it.
+estimate_parasitics -placement
+set pad_index 0
+set buffer_delay 23.0
+set target {}
+set rounds [expr {$::env(DESIGN) eq "ldpc_core" ? 4 : 0}]
+for {set round 0} {$round < $rounds} {incr round} {
+  set means [clock_group_means]
+  if {$target eq {}} {
+    set target 0.0
+    dict for {root entry} $means {
+      lassign $entry count mean
+      if {$count >= 100 && $mean > $target} {
+        set target $mean
+      }
+    }
+  }
+  set padded 0
+  set short_total 0.0
+  dict for {root entry} $means {
+    lassign $entry count mean
+    set short [expr {$target - $mean}]
+    if {$short > 0.5 * $buffer_delay} {
+      set add [expr {max(1, int(round($short / $buffer_delay)))}]
+      pad_clock_root $root $add pad_index
+      incr padded $add
+      set short_total [expr {$short_total + $short}]
+    }
+  }
+  set spread [lmap {root entry} $means {lindex $entry 1}]
+  puts [format "Clock balance round %d: target %.1f ps, group means %.1f to %.1f ps, %d buffers added" $round \
+    $target [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $padded]
+  if {$padded == 0} {
+    break
+  }
+  # The delay a buffer gave is measured from this round's gain
+  estimate_parasitics -placement
+  set after [clock_group_means]
+  set gain 0.0
+  set count_added 0
+  dict for {root entry} $means {
+    if {$target - [lindex $entry 1] > 0.5 * $buffer_delay} {
+      set gain [expr {$gain + [lindex [dict get $after $root] 1] - [lindex $entry 1]}]
+    }
+  }
+  if {$gain > 0} {
+    set buffer_delay [expr {$gain / $padded}]
+  }
+  puts [format "Clock balance round %d: %.1f ps a buffer" $round $buffer_delay]
+}
+if {$rounds > 0} {
+  dict for {root entry} [clock_group_means] {
+    puts [format "Clock group %-50s %5d registers, mean %.1f ps" [clock_group_name $root] {*}$entry]
+  }
+}
+puts "Clock balance buffers: $pad_index"
+
 # SRAMS ON THE REGISTER TREE
 # Hung on the nearest leaf, the SRAMs were clocked 150 ps after the registers that write them, and hold repair faced
 # 8,267 endpoints. Hung straight on upper nets of the tree, their load slowed whole branches. So each SRAM gets a clock
 # buffer of its own beside its pin, fed from a net of the register tree whose arrival lies near the registers' mean
-# less the lead (the SRAM's 50 ps hold) and the buffer's own delay, and which passes closest to the pin.
+# less the lead (the SRAM's 50 ps hold) and the buffer's own delay, and which passes closest to the pin. Once the gated
+# branches are balanced, the nets that arrive at that time are the upper levels and the balance chains, up to 320 um
+# from the pins (median 111 um), and the long wires put the SRAMs' clocks up to 250 ps late. So each SRAM is fed by a
+# chain of tree buffers from a net that may arrive up to 300 ps early: repeaters every 50 um or less from the net's pin
+# to the SRAM, then buffers beside the pin for the rest of the lead. The net and its pin are chosen for the chain's
+# estimated arrival nearest the target, and for distance.
 proc tree_nets {root} {
   set nets {}
   set pending [list $root]
@@ -157,7 +310,7 @@ set buffer_delay 30.0
 set target [expr {$mean - $::env(SRAM_CLOCK_LEAD) - $buffer_delay}]
 puts [format "Register clock arrival mean %.1f ps, SRAM buffer input target %.1f ps" $mean $target]
 
-# Candidate nets within 20 ps of the target, each with the places of its pins
+# Candidate nets from 300 ps before to 20 ps after the target, each with the places of its pins
 set candidates_by_net {}
 foreach entry $sram_clock_pins {
   lassign $entry iterm net
@@ -171,14 +324,14 @@ foreach entry $sram_clock_pins {
         continue
       }
       set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-      if {abs($arrival - $target) <= 20.0} {
+      if {$arrival >= $target - 300.0 && $arrival <= $target + 20.0} {
         set places [lmap member [$tree_net getITerms] {lrange [$member getAvgXY] 1 2}]
         lappend candidates [list $tree_net $arrival $places]
       }
     }
   }
   if {$candidates eq {}} {
-    error "no net of the tree below [$net getName] arrives within 20 ps of $target ps"
+    error "no net of the tree below [$net getName] arrives between 300 ps before and 20 ps after $target ps"
   }
   dict set candidates_by_net [$net getName] $candidates
 }
@@ -198,23 +351,49 @@ foreach entry $sram_clock_pins {
     foreach place $places {
       lassign $place x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq {} || $distance < [lindex $best 0]} {
-        set best [list $distance $tree_net $arrival]
+      # Repeaters every 50 um at most, then as many more as the lead needs. A chain buffer takes 27 ps at SS and the
+      # wire 0.3 ps an um (fitted to a trial on the balanced tree of the placed partition); the estimate misses the
+      # target by the error, and ties go to the nearer place.
+      set wire [expr {0.3 * $distance / $dbu}]
+      set repeaters [expr {int(ceil($distance / (50.0 * $dbu)))}]
+      set chain [expr {max($repeaters, int(round(($target - $arrival - $wire) / 27.0)))}]
+      set error [expr {abs($arrival + $wire + 27.0 * $chain - $target)}]
+      set cost [expr {$error + 0.05 * $distance / $dbu}]
+      if {$best eq {} || $cost < [lindex $best 0]} {
+        set best [list $cost $tree_net $arrival $x $y $distance $repeaters $chain]
       }
     }
   }
-  lassign $best distance tree_net arrival
+  lassign $best cost tree_net arrival tap_x tap_y distance repeaters chain
   dict incr users [$tree_net getName]
+  # The chain's first buffers stand evenly along the way from the tree net's pin to the SRAM, so that no buffer drives
+  # more than 50 um of wire and the tree's branch carries only a short stub; the rest stand beside the pin.
+  set feed $tree_net
+  for {set i 0} {$i < $chain} {incr i} {
+    set pad [odb::dbInst_create $block $buffer_master sram_clock_pad_${index}_$i]
+    set pad_net [odb::dbNet_create $block sram_clock_pad_${index}_$i]
+    $pad_net setSigType CLOCK
+    [$pad findITerm A] connect $feed
+    [$pad findITerm Y] connect $pad_net
+    if {$i < $repeaters} {
+      set f [expr {double($i) / $repeaters}]
+      $pad setLocation [expr {round($tap_x + $f * ($pin_x - 2 * $dbu - $tap_x))}] [expr {round($tap_y + $f * ($pin_y - $tap_y))}]
+    } else {
+      $pad setLocation [expr {$pin_x - 2 * $dbu}] $pin_y
+    }
+    $pad setPlacementStatus PLACED
+    set feed $pad_net
+  }
   set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
   set clock_net [odb::dbNet_create $block sram_clock_$index]
   $clock_net setSigType CLOCK
-  [$buffer findITerm A] connect $tree_net
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $clock_net
   $iterm connect $clock_net
   $buffer setLocation [expr {$pin_x - 2 * $dbu}] $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "%s from %s at %.1f ps, %.1f um away" [[$iterm getInst] getName] [$tree_net getName] $arrival \
-    [expr {$distance / double($dbu)}]]
+  puts [format "%s from %s at %.1f ps, %.1f um away, %d chain buffers" [[$iterm getInst] getName] [$tree_net getName] \
+    $arrival [expr {$distance / double($dbu)}] $chain]
   incr index
 }
 global_connect

@@ -103,12 +103,20 @@ foreach column $columns {
 }
 set small_x $x
 
-# The FIFO stack stands at the south end and the schedule stack at the north end of the last column.
-set y [lindex $tiers 0]
-foreach inst $fifo {
-  place_macro -macro_name [$inst getName] -location [list $small_x $y] -orientation R0
-  set y [expr {$grid * ceil(($y + [[$inst getMaster] getHeight] / double($dbu)) / $grid)}]
+# The FIFO macros stand two by two at the south end of the last column, backs abutting: the western pair faces west
+# (R0), the eastern pair east (MY). Stacked four high they reached y = 114.4 um, into the southern gap between the
+# tiers, and the gap's horizontal traffic then funnelled over the stack's north end, where the first two routes of the
+# partition left most of their violations (design review F2). Two high, they end below the southern tier's top edge.
+set fifo_width [expr {[[[lindex $fifo 0] getMaster] getWidth] / double($dbu)}]
+set fifo_x [list $small_x [expr {0.054 * ceil(($small_x + $fifo_width) / 0.054 - 1e-6)}]]
+set fifo_y [list [lindex $tiers 0] \
+  [expr {$grid * ceil(([lindex $tiers 0] + [[[lindex $fifo 0] getMaster] getHeight] / double($dbu)) / $grid)}]]
+foreach {part column orientation} {0 0 R0 1 0 R0 2 1 MY 3 1 MY} {
+  set inst [lindex $fifo $part]
+  place_macro -macro_name [$inst getName] -location [list [lindex $fifo_x $column] [lindex $fifo_y [expr {$part % 2}]]] \
+    -orientation $orientation
 }
+# The schedule stack stands at the north end of the last column.
 set y [expr {[lindex $tiers 2] + $tier_height}]
 foreach inst [lreverse $schedule] {
   set y [expr {$grid * floor(($y - [[$inst getMaster] getHeight] / double($dbu)) / $grid)}]

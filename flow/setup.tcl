@@ -55,12 +55,19 @@ proc macros_matching {pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      # The names escape their brackets (g_bank\[0\]): the escapes go before the indices are read.
       set indices {}
-      foreach {all index} [regexp -all -inline {\[(\d+)\]} [$inst getName]] {
+      foreach {all index} [regexp -all -inline {\[(\d+)\]} [string map {\\ {}} [$inst getName]]] {
         lappend indices [format %04d $index]
+      }
+      if {$indices eq {}} {
+        error "macro [$inst getName] has no index in its name"
       }
       lappend found [list [join $indices .] $inst]
     }
+  }
+  if {[llength [lsort -unique -index 0 $found]] != [llength $found]} {
+    error "two macros matching $pattern have the same indices"
   }
   set sorted {}
   foreach entry [lsort -index 0 $found] {

@@ -458,16 +458,94 @@ by 30 ps in ``func`` (90 ps with the flow SDC) and the router left fewer violati
 121 ps at FF: the repair on the first route's extraction brought hold to +20 ps, and after the second route the gated
 and ungated branches lie apart again; why they moved more than on the route before has not been traced.
 
+Fourth build: FIFO macros two by two, balanced gated branches
+-------------------------------------------------------------
+
+Two causes found on the routes above are removed in the flow, and the build that carries them had reached global
+routing when this record was written (``make ldpc_core-grt THREADS=4 ALLOW_CONGESTION=1`` from the floorplan).
+
+FIFO stack (``doc/design_review.rst`` F2). Of the 242 markers in the router's report of the second route
+(346 violations), 189 lay at x 240 to 250 um, y 110
+to 120 um, on nets of ``u_forward_shift`` and ``u_llr_mem``: the FIFO stack stood four high at x 250.02 to 258.38 um
+up to y = 114.40 um, inside the southern gap between the macro tiers (y 86.16 to 118.80 um), so the gap's horizontal
+traffic had to climb over the stack's north end next to the channel beside ``u_llr_mem`` bank 3. The four FIFO macros
+now stand two by two (``flow/floorplan_core.tcl``): the western pair at x 250.02 um facing west, the eastern pair at
+x 258.39 um mirrored to face east, backs abutting, from y 2.16 to 58.24 um, below the gap.
+
+Macro order (F3). ``macros_matching`` in ``flow/setup.tcl`` now strips the escapes from the instance names before it
+reads their indices, and stops on a macro without an index or on two with the same indices. On this netlist the order
+is the one the netlist gave, so the placement of the other macros is unchanged. A session on this build's floorplan
+database listed the ``u_llr_mem`` macros in index order; ``macros_matching *`` stopped with "two macros matching *
+have the same indices", and, after a macro named ``spare_ram`` was added to the database, ``macros_matching spare*``
+stopped with "macro spare_ram has no index in its name".
+
+Gated branches. On the second route's final database (``flow/cts.tcl`` as before, SS, extracted), the groups of
+registers behind each clock gate had mean arrivals from 528.1 ps (``u_layer_seq`` queue entries) and 535.3 ps
+(``u_vfifo`` entries) through 556.8 ps (the ungated registers) to 773.3 ps (``u_cn_lanes/u_select_gate``): a gate over
+hundreds of registers spread over the lanes has a deep tree below it, one over a 32-register entry a shallow one, and
+paths between early and late groups set the worst setup miss and most of the hold repair. ``flow/cts.tcl`` now pads,
+after the leaf split, each group whose mean arrival at SS (placement parasitics) lies more than half a buffer before
+the latest mean of any group of at least 100 registers: a chain of the tree's BUFx12 goes in front of the gate's clock
+pin, or between ``clk_regs`` and the ungated tree. The trial on the third build's placed database measured 23.1 ps a
+buffer; the target is fixed before the first round. On this build: 639 buffers, target 690.0 ps, group means 466.3 to
+726.9 ps before and 678.8 to 726.1 ps after (median 689.7 ps). The same tree read at FF in the trial had its group means
+within 37 ps (409.8 to 446.5 ps).
+
+SRAM clocks. With the branches padded, the nets that arrive near the SRAM target are upper levels and balance chains,
+up to 320 um from the pins (median 111 um on a first start of this build), and the SRAMs' clocks ended up to 250 ps
+late. Each SRAM is now fed by a chain of tree buffers from a net that may arrive up to 300 ps early: repeaters every
+50 um or less from the net's nearest pin towards the SRAM, then as many buffers beside the pin as the lead needs,
+estimated at 27 ps a buffer and 0.3 ps an um (fitted on the trial). The net and its pin are chosen for the smallest
+error of that estimate plus 0.05 ps an um. On the trial's tree the SRAM clock pins then read 601.0 to 649.7 ps at SS
+against a target of 626.6 ps, where the previous hook-up gave 634.6 to 860.6 ps on the same tree; before repair, hold
+TNS at FF was -60,903 ps against -246,116.
+
+.. list-table:: Fourth build (flow SDC; placement and global-route parasitics)
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS / TNS at SS
+     - Hold WNS / TNS at SS
+     - Hold WNS / TNS at FF
+   * - tree, before repair
+     - -111.8 / -24,625
+     - -119.6 / -31,139
+     - -117.0 / -57,759
+   * - tree, after repair (2,680 hold buffers, 2,137 s)
+     - -3.4 / -5.8
+     - -34.7 / -81.5
+     - -83.8 / -2,151
+   * - global route, after setup repair (overflow 8, 3,101 s)
+     - -108.2 / -261.2
+     - -62.5 / -10,825
+     - -95.1 / -19,859
+
+Against the third build's tree after repair (+0.8 ps, -83.7 / -100.5 ps, TNS -1,264 / -7,076, 2,962 hold buffers),
+hold at SS is 49 ps better and its TNS a sixteenth. The hold misses left at the tree run on scan inputs into the
+BIST error registers beside the message SRAMs (``u_cm_mem/...bist_err``), whose clock comes through a repair buffer
+from a leaf up to 280 um away and arrives about 200 ps after their group's mean; the balance works on group means and
+does not move such single registers. The first global route of this build stopped with an overflow of 8 in one
+gcell at the corner of ``u_llr_mem/g_bank[0].g_half[1]`` (x 205.2 um, y 85.5 um, M3) and was run again with
+``ALLOW_CONGESTION=1``, which keeps that overflow.
+
+At global route, hold is 85 ps (SS) and 36 ps (FF) better than the third build's and its TNS at FF half, while setup
+is 74 ps worse: the worst path runs from the SRAM ``u_llr_mem/g_bank[2].g_half[0]`` through three repair buffers and a
+long wire into an AO222 in front of ``u_llr_mem/read_data[40]`` (647.5 ps on that stage at global-route parasitics),
+and the next two from the FIFO SRAM ``u_vfifo/g_part[1]`` into ``u_syndrome.failed``. Global-route estimates read far
+from extraction on this partition (the third build: setup -34.3 ps at global route, -22.7 ps on the extracted first
+route), so the build is taken on: its first detailed route (``DRT_END_ITERATION=1``) was started, then ``eco``,
+``egrt``, ``edrt`` and ``final``, outside this record.
+
 Open
 ----
 
 - The third build's final database: setup -81.4 ps in ``func`` at SS (``llr_data`` port registers), hold -135.4 ps at
   SS and -165.0 ps at FF (gated against ungated branches and late SRAM clocks after the second route), 151 router
   violations after six passes.
-- The balance of shallow against deep gated branches, and SRAM clocks hung from long wires (latency 459.2 to 974.0
-  ps at SS on the third build's second route).
-- The FIFO stack beside the spine edge (``doc/design_review.rst`` F2), and the macro order of the floorplan script
-  (F3).
+- The fourth build (FIFO macros two by two, balanced branches, SRAM clock chains) has reached global route only; its
+  detailed routes, repair and final database are still to run and be judged.
+- The balance pads group means only: single registers that the tree reaches through a long repair wire (the BIST
+  error registers beside the message SRAMs) stay about 200 ps late and carry the hold misses left at its tree.
 - Hold moves between the repair on the first route's extraction and the second route (+20 ps after repair, -135 ps
   at SS extracted on the third build). A repair on the second route would need a third route of about 2.5 hours.
 - Clock: the clock port's net keeps two buffers from the timing-driven global placement.

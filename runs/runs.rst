@@ -188,6 +188,15 @@ routing.
      - 0 at both global routes
      - 151 (router, after six passes)
      - 7,180 hold buffers at ``eco``; 35,305 repair buffers in all
+   * - fourth build: FIFO macros two by two, balanced gated branches, SRAM clock chains (``route_ldpc_core.rst``)
+     - ``ldpc_core``
+     - global route (global-route parasitics)
+     - -108.2
+     - -261.2
+     - -62.5 ps SS, -95.1 ps FF
+     - 8 (one gcell, M3)
+     - not routed
+     - 639 balance buffers, 2,680 hold buffers at the tree
 
 Other records: ``model_cycles.rst`` (cycle model by cause), ``verification.rst`` (testbench, coverage and mutants),
 ``own_checks.rst`` (the project's own checks), ``power_grid.rst`` (grids against the IR targets),

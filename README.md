@@ -13,26 +13,25 @@ The design is specified in `doc/spec.rst` and `doc/interface.rst`; `doc/design_r
 ## Status
 
 The RTL of both levels is complete and passes its testbench. Both levels have been taken to a final database and GDS.
-The partition's message macros were rearranged so that each lane group's three macros stand in one row
-(`runs/route_ldpc_core.rst`, `doc/design_review.rst` F1). Its first route (two detailed passes) left hold at
--188.5 ps; the flow now repairs the extracted first route (`flow/eco.tcl`: 5,327 hold buffers) and routes the
-partition again from the start, which took hold to -23.1 ps at SS and -44.3 ps at FF and the router's violations to
-346 after six passes, with setup at -110.5 ps at SS, most of it clock skew between gated and ungated branches. The
-top has been detail-routed in nine passes on the partition's tree views (206 router violations left,
-`runs/route_ldpc_cluster.rst`) and has had no such repair. Hold and the clock trees of both levels are not closed,
-so the design is **not signed off**. The figures below come from the flow of this commit (`runs/runs.rst` names each
-run), except that the top's back end ran on the partition's tree views (`CORE_VIEWS=cts_views`) and its GDS holds the
-partition's first route.
+The partition's sign-off figures below come from its third build, made by the flow of commit `e3afb6c` (grid
+row-end straps, port buffers, split clock leaves; repair on the extracted first route, then a second route): setup -81.4
+ps in `func` at SS, hold -135.4 ps at SS and -165.0 ps at FF, 151 router violations after six passes
+(`runs/route_ldpc_core.rst`). The route before it had setup -110.5 ps and hold -23.1 / -44.3 ps: setup and router
+violations improved, hold did not. The flow of this commit adds a fourth build's changes (FIFO macros two by two,
+balanced gated branches, SRAM clock chains, macro order by index), whose build has reached global route only (setup
+-108.2 ps, hold -62.5 / -95.1 ps at global-route parasitics). The top has been detail-routed in nine passes on the
+partition's tree views (206 router violations left, `runs/route_ldpc_cluster.rst`) and has had no repair after routing.
+Hold and the clock trees of both levels are not closed, so the design is **not signed off**.
 
-The partition's second full sign-off run (`runs/signoff_ldpc_core.rst`, on the repaired and rerouted partition)
-passes 20 checks, among them every logic, function, grid, power, constraint and lock check, and leaves routing (73
-shorts), drc (18 markers), lvs (33 shorts), slack (setup -110.5 ps, hold -44.3 ps at FF), clocks (slew 238.2 ps at
-TT), electrical (52 slew pins, 4 unbuffered ports) and ir (0.60%) open in `signoff/pending`; it wrote
-`runs/signoff.csv`, and its verdict reads FAIL only on the pending row of `record`, since removed. The top does not fit
-a whole run in the machine's 47 GB, so its checks were run in six parts (`runs/signoff_ldpc_cluster.rst`): every
-function and logic check passes, as do placement, grid, power, ir (0.78% VDD, 0.79% VSS), corners, parasitics, sdc,
-constrained, exceptions and lock. Slack, clocks, electrical, macros and levels fail; lvs (22 shorts) and routing (46
-shorts, rule count lost) are open, and drc has not reported.
+The partition's third full sign-off run (`runs/signoff_ldpc_core.rst`, verdict OPEN) passes 19 checks, among them every
+logic, function, grid, power, constraint and macro check, and leaves routing (34 shorts), drc (4 markers), lvs (19
+shorts), slack (setup -82.2 ps, hold -165.0 ps at FF), clocks (slew 109.8 ps at TT, port registers 129.7 ps from the
+mean), electrical (118 slew pins, the worst on clock nets) and ir (0.60%) open in `signoff/pending`; it ran in a second
+checkout, so its `lock` was compared in a run of its own from this one (pass), and it wrote `runs/signoff.csv`. The top
+does not fit a whole run in the machine's 47 GB, so its checks were run in six parts (`runs/signoff_ldpc_cluster.rst`):
+every function and logic check passes, as do placement, grid, power, ir (0.78% VDD, 0.79% VSS), corners, parasitics,
+sdc, constrained, exceptions and lock. Slack, clocks, electrical, macros and levels fail; lvs (22 shorts) and routing
+(46 shorts, rule count lost) are open, and drc has not reported.
 
 ### RTL freeze
 
@@ -49,39 +48,41 @@ failing test, given in its commit message. Coverage (99.8% of lines and branches
 | --- | --- | --- | --- |
 | BG1 iteration at Zc = 384, 32 lanes | at most 4,300 cycles | 4,067 (bench), 3,944 (model and core bench) | `runs/verification.rst`, `runs/model_cycles.rst` |
 | Full memory test | at most 25,000 cycles | 20,320 | `runs/verification.rst` |
-| Setup at SS, 1.0 GHz, `func` | slack at least 0 | partition -110.5 ps after repair and a second route (flow SDC, extracted); top -257.8 ps after nine routing passes, on the partition's tree views (estimate) | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
-| Hold at SS and FF, every mode | slack at least 0 | partition -23.1 ps (SS), -44.3 ps (FF) after repair on the extracted first route and a second route (-188.5 and -180.3 ps before); top -300.9 and -246.3 ps after routing (estimate) | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
-| `shift`, `capture`, `bist` closed | slack at least 0 | after routing, flow views by level: `shift` setup +7,527 ps in the partition and +238.6 ps at the top, hold +30.3 ps (SS) and -40.1 ps (FF) in the partition, -225.2 ps at SS at the top; `capture` and `bist` as `func` | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
+| Setup at SS, 1.0 GHz, `func` | slack at least 0 | partition -81.4 ps in `func` (-20.7 ps with the flow SDC), third build after repair and a second route (extracted; sign-off -82.2 ps); top -257.8 ps after nine routing passes, on the partition's tree views (estimate) | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
+| Hold at SS and FF, every mode | slack at least 0 | partition -135.4 ps (SS), -165.0 ps (FF) on the third build (-23.1 and -44.3 ps on the route before it); top -300.9 and -246.3 ps after routing (estimate) | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
+| `shift`, `capture`, `bist` closed | slack at least 0 | after routing, flow views by level: `shift` setup +7,546.7 ps in the partition and +238.6 ps at the top, hold +40.7 ps (SS) and -144.8 ps (FF) in the partition, -225.2 ps at SS at the top; `capture` and `bist` as `func` | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
 | Partition | square, 54% utilization | 321.84 um square, 53.7% placed, 57% after the tree and hold buffers | `runs/route_ldpc_core.rst` |
 | Block outline | 1.4:1, channels at most 12 um | 943.92 x 673.92 um (1.401), 10 um channels | `runs/route_ldpc_cluster.rst` |
-| Cells | 27,000 per core, 12,000 top (estimates) | 64,572 and 34,660 at synthesis; 66,038 placed in the partition; 92,500 (partition, after the repair) and 70,543 after routing, fill and taps aside | `runs/synthesis.rst`, `runs/route_ldpc_core.rst`, `runs/own_checks.rst` |
+| Cells | 27,000 per core, 12,000 top (estimates) | 64,572 and 34,660 at synthesis; 66,038 placed in the partition; 98,047 (partition, third build, after repair and routing) and 70,543 at the top after routing, fill and taps aside | `runs/synthesis.rst`, `runs/route_ldpc_core.rst`, `runs/own_checks.rst` |
 | SLVT share | at most 28% | 0% (RVT and LVT only) | `runs/route_ldpc_core.rst` |
-| Scan | 8 chains a level, within 5% | 8 x 1,269 to 1,270 in the partition, 8 x 1,050 to 1,051 top segments; every chain of both routed netlists shifts (6,126 to 6,131 cycles a top chain) | `runs/own_checks.rst` |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.59% VDD and 0.60% VSS (sign-off, workload power), 0.74% VSS in the project check at 1.25 times decode, at a row end whose VSS strap the grid builder drops; top 0.78% VDD and 0.79% VSS (sign-off, workload power, estimate on typical SRAM views), 1.79% VDD and 1.74% VSS in the project check at 1.25 times BIST | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst`, `runs/own_checks.rst` |
+| Scan | 8 chains a level, within 5% | 8 x 1,269 to 1,270 in the partition, 8 x 1,050 to 1,051 top segments; every chain of the partition's third build shifts, and every top chain shifts with the partition's second route (6,126 to 6,131 cycles a top chain) | `runs/own_checks.rst` |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.59% VDD and 0.60% VSS (sign-off, workload power, at the FIFO SRAMs); in the project check at 1.25 times the larger draw, third build, VDD 0.23% / 0.29% and VSS 0.27% / 0.30% (decode / BIST) with the row-end strap restored (0.74% VSS on the route before); top 0.78% VDD and 0.79% VSS (sign-off, workload power, estimate on typical SRAM views), 1.79% VDD and 1.74% VSS in the project check at 1.25 times BIST | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst`, `runs/own_checks.rst` |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | `runs/verification.rst` |
 | Coverage | 90% lines and branches | 99.8% of lines, 99.8% of branches | `runs/verification.rst` |
 
 Open items are listed in `signoff/pending` and in the run records. The main ones:
 
-- The partition's clock tree: its gated branches arrive 443.7 to 813.7 ps at SS after the second route, and the skew
-  between a deep gated branch and the shallow ungated one is most of the -110.5 ps setup miss and of the hold misses
-  left; its gated leaves have 238.2 ps of clock slew at TT against 60. The top's tree has 812.6 ps of skew. Its clock
-  enters on the west edge and runs about 330 um along the channel to the spine, and the timing-driven global
-  placement put four buffers on that net.
-- The partition's second route leaves 346 router violations, 254 of them in one 20 um square over the FIFO stack. The
-  top's route left 206 after nine passes, and the top has had no repair after routing (`ECO_LEVELS` holds only the
-  partition).
+- The partition's hold after its second route: -135.4 ps at SS and -165.0 ps at FF on the third build, from the
+  ungated FIFO registers into gated `u_cn_lanes` registers and from late SRAM clocks (latency 459.2 to 974.0 ps at
+  SS). The repair on the first route's extraction closed hold (+20 ps), and the second route moved the branches apart
+  again. The flow now pads each gated group to the latest group's mean and feeds the SRAMs through buffer chains
+  (`flow/cts.tcl`); the fourth build that carries this has reached global route only.
+- The partition's port registers arrive 129.7 ps before the mean (sign-off bar 50 ps); the ungated tree is padded to
+  the mean in the fourth build. Its setup miss is on the `llr_data` port registers (-82.2 ps at SS).
+- The partition's routing: 151 router violations after six passes of the third build's second route, 141 rule
+  markers and 34 shorts at sign-off, 19 lvs shorts and 4 drc markers, mostly at x 100 to 120 um, y 60 to 80 um and
+  x 60 to 80 um, y 160 to 180 um. The FIFO macros stand two by two in the fourth build (`doc/design_review.rst` F2).
+- The partition's IR at sign-off: 0.59% VDD and 0.60% VSS at the FIFO SRAMs against 0.5%. The FIFO macros move in
+  the fourth build.
+- The top's tree has 812.6 ps of skew. Its clock enters on the west edge and runs about 330 um along the channel to
+  the spine, and the timing-driven global placement put four buffers on that net. The top's route left 206 violations
+  after nine passes, and the top has had no repair after routing (`ECO_LEVELS` holds only the partition).
 - The top's layout checks: with the final stage's decoupling fill (668,649 fill cells instead of 6.2 million) lvs
   reported 22 shorts and routing 46 shorts, all in the spine's staging logic; routing's rule count was lost to a
   memory kill beside another run and drc had not reported after two and a half hours.
 - The top's back end rests on the partition's views of its tree database (`CORE_VIEWS=cts_views`) and is laid out
-  against the placed partition's abstract, while sign-off compares the routed one (`macros`). No port buffers are
-  placed on purpose at either level, so 11 top ports and 4 partition ports meet logic directly (`electrical`).
-- The partition's grid drops the VSS strap at one row end (x = 196.02 um), where the project IR check finds its worst
-  VSS drop (`runs/power_grid.rst`), and sign-off reads 0.6% at the FIFO SRAMs against 0.5%.
-- The FIFO stack next to the partition's spine edge crowds M6 (`doc/design_review.rst` F2), and the floorplan script
-  orders its macros by netlist order (F3).
-- Port registers against their mean clock arrival (sign-off bar) in both levels.
+  against the placed partition's abstract, while sign-off compares the routed one (`macros`). The top was built
+  before port buffers entered the flow, so 11 of its ports meet logic directly (`electrical`).
 
 ## Building and testing
 
