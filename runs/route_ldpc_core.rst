@@ -549,3 +549,10 @@ Open
 - Hold moves between the repair on the first route's extraction and the second route (+20 ps after repair, -135 ps
   at SS extracted on the third build). A repair on the second route would need a third route of about 2.5 hours.
 - Clock: the clock port's net keeps two buffers from the timing-driven global placement.
+- The delay-buffer bypass of ``flow/cts.tcl`` matches instance names that begin with ``delaybuf_``, but the tree
+  builder names the buffers it puts below a module's clock gate with the module's prefix
+  (``u_cn_lanes/delaybuf_...``). The third build's final netlist still holds 19 of them (``u_cn_lanes`` 8,
+  ``u_layer_seq`` 7, ``u_vfifo`` 4), and the top's 48 (``u_ingress`` 22, ``u_egress`` 26); the 22 stand in front of
+  the ingress clock gate, whose registers arrive at 1,341 ps at SS on the top's tree database against 651 ps for
+  ``u_dispatch``. Every statement above that the chains are bypassed holds only for the unprefixed ones. Found after the third and fourth
+  builds were made; not yet changed in the flow.

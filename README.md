@@ -74,6 +74,8 @@ Open items are listed in `signoff/pending` and in the run records. The main ones
   x 60 to 80 um, y 160 to 180 um. The FIFO macros stand two by two in the fourth build (`doc/design_review.rst` F2).
 - The partition's IR at sign-off: 0.59% VDD and 0.60% VSS at the FIFO SRAMs against 0.5%. The FIFO macros move in
   the fourth build.
+- The tree stage's bypass of the tree builder's delay buffers misses those named with a module prefix (19 left in the
+  partition's third build, 48 at the top, 22 of them ahead of the top's ingress clock gate); `runs/route_ldpc_core.rst`.
 - The top's tree has 812.6 ps of skew. Its clock enters on the west edge and runs about 330 um along the channel to
   the spine, and the timing-driven global placement put four buffers on that net. The top's route left 206 violations
   after nine passes, and the top has had no repair after routing (`ECO_LEVELS` holds only the partition).
