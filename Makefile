@@ -188,6 +188,9 @@ DRT_END_ITERATION ?=
 # the others go from their first route to the final stage.
 ECO_LEVELS ?= ldpc_core
 ECO_END_ITERATION ?= 5
+# The second detailed route follows the guides of ECO_GUIDES: eco keeps the first route's global route, with only the
+# nets that the repair touched routed again; egrt routes the repaired database globally from the start.
+ECO_GUIDES ?= eco
 route_stage = $(if $(filter $(1),$(ECO_LEVELS)),edrt,drt)
 MODES := func shift capture bist
 
@@ -262,12 +265,12 @@ build/$(1)/egrt/$(1).odb: build/$(1)/egrt/inputs.sha256
 	$$(call run,$(1),$$(call backend_env,$(1)) INPUT=build/$(1)/eco/$(1).odb OUTPUT=$$@ REPORT_DIR=$$(@D) \
 	  $(openroad) flow/global_route.tcl)
 
-build/$(1)/edrt/inputs.sha256: build/$(1)/egrt/$(1).odb flow/detail_route.tcl flow/setup.tcl FORCE
-	$$(call stamp,$$(call openroad_settings,$(1)) $($(1)_top_layer) $(ECO_END_ITERATION))
+build/$(1)/edrt/inputs.sha256: build/$(1)/$(ECO_GUIDES)/$(1).odb flow/detail_route.tcl flow/setup.tcl FORCE
+	$$(call stamp,$$(call openroad_settings,$(1)) $($(1)_top_layer) $(ECO_END_ITERATION) $(ECO_GUIDES))
 
 build/$(1)/edrt/$(1).odb: build/$(1)/edrt/inputs.sha256
-	$$(call run,$(1),$$(call backend_env,$(1)) DRT_END_ITERATION="$(ECO_END_ITERATION)" INPUT=build/$(1)/egrt/$(1).odb \
-	  OUTPUT=$$@ REPORT_DIR=$$(@D) $(openroad) flow/detail_route.tcl)
+	$$(call run,$(1),$$(call backend_env,$(1)) DRT_END_ITERATION="$(ECO_END_ITERATION)" \
+	  INPUT=build/$(1)/$(ECO_GUIDES)/$(1).odb OUTPUT=$$@ REPORT_DIR=$$(@D) $(openroad) flow/detail_route.tcl)
 
 # Final database, netlists, parasitics and one timing report a mode
 build/$(1)/final/inputs.sha256: build/$(1)/$(call route_stage,$(1))/$(1).odb flow/final.tcl flow/final_report.tcl $(backend_scripts) \

@@ -536,14 +536,49 @@ from extraction on this partition (the third build: setup -34.3 ps at global rou
 route), so the build is taken on: its first detailed route (``DRT_END_ITERATION=1``) was started, then ``eco``,
 ``egrt``, ``edrt`` and ``final``, outside this record.
 
+Fourth build routed: the second route on the first route's guides
+-----------------------------------------------------------------
+
+The fourth build was taken on (``make ldpc_core-drt THREADS=6 ALLOW_CONGESTION=1 DRT_END_ITERATION=1``, then ``eco``):
+its first route left 8,057 violations after two passes (5,034 s); extracted before repair it read setup -65.1 ps,
+hold -42.3 ps at SS and -99.6 ps at FF (third build -22.7, -132.9, -116.8); the repair inserted 8,227 hold buffers
+(678 s) and left setup +0.1 ps and hold +20.0 / +15.0 ps on its own estimate. The second global route from the start
+(``egrt``, overflow 0) then read hold -173.3 / -201.8 ps at global-route parasitics, as the third build's had before
+its second route ended at -135.4 / -165.0 ps: a new global route moves the clock wires away from the ones the repair
+was made on. That second route was stopped after its first minutes.
+
+The ``eco`` database keeps the first route's guides (97,066 of 97,089 nets), with the nets that the repair touched
+routed again by the incremental global route, and no wire. The second detailed route now follows those guides
+(``ECO_GUIDES = eco`` in the ``Makefile``; ``egrt`` remains for ``ECO_GUIDES=egrt``): ``make ldpc_core-edrt THREADS=8
+ALLOW_CONGESTION=1 DRT_END_ITERATION=1``, six passes in 6,392 s (41,727, 9,053, 7,298, 483, 119 and 62 violations),
+then ``make ldpc_core-final``:
+
+.. list-table:: Fourth build, second route on the first route's guides (flow SDC, extracted)
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS / TNS at SS
+     - Hold WNS / TNS at SS
+     - Hold WNS / TNS at FF
+   * - final database
+     - -37.3 / -1,838
+     - +20.0 / 0
+     - -2.0 / -2.0
+
+Per mode (SS / FF): ``func``, ``capture`` and ``bist`` setup -37.3 / +118.7 ps, hold +1.8 / -2.5 ps; ``shift`` setup
++7,612.3 / +7,771.4 ps, hold -7.8 / -12.8 ps. Clock latency at SS 535.5 to 870.1 ps; the latest sink is a BIST
+error register beside a message SRAM (``u_cm_mem/g_tier[2].g_column[0]...bist_err``). Against the third build: hold
+from -135.4 / -165.0 to +1.8 / -2.5 ps, setup from -81.4 to -37.3 ps, router violations from 151 to 62. The sign-off
+run, the own checks and the views of this database have not been run; its figures are the flow's.
+
 Open
 ----
 
 - The third build's final database: setup -81.4 ps in ``func`` at SS (``llr_data`` port registers), hold -135.4 ps at
   SS and -165.0 ps at FF (gated against ungated branches and late SRAM clocks after the second route), 151 router
   violations after six passes.
-- The fourth build (FIFO macros two by two, balanced branches, SRAM clock chains) has reached global route only; its
-  detailed routes, repair and final database are still to run and be judged.
+- The fourth build's final database (second route on the first route's guides) has no sign-off run, own checks or
+  views yet: flow figures setup -37.3 ps, hold +1.8 / -2.5 ps at SS / FF in ``func``, -7.8 / -12.8 ps in ``shift``.
 - The balance pads group means only: single registers that the tree reaches through a long repair wire (the BIST
   error registers beside the message SRAMs) stay about 200 ps late and carry the hold misses left at its tree.
 - Hold moves between the repair on the first route's extraction and the second route (+20 ps after repair, -135 ps

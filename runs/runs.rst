@@ -197,6 +197,15 @@ routing.
      - 8 (one gcell, M3)
      - not routed
      - 639 balance buffers, 2,680 hold buffers at the tree
+   * - fourth build, second route on the first route's guides (``route_ldpc_core.rst``)
+     - ``ldpc_core``
+     - second detailed route, final database (extracted)
+     - -37.3
+     - -1,838
+     - +1.8 ps SS, -2.5 ps FF (``func``)
+     - not reported by the repair's incremental global route
+     - 62 (router, after six passes)
+     - 8,227 hold buffers at ``eco``
 
 Other records: ``model_cycles.rst`` (cycle model by cause), ``verification.rst`` (testbench, coverage and mutants),
 ``own_checks.rst`` (the project's own checks), ``power_grid.rst`` (grids against the IR targets),

@@ -13,15 +13,17 @@ The design is specified in `doc/spec.rst` and `doc/interface.rst`; `doc/design_r
 ## Status
 
 The RTL of both levels is complete and passes its testbench. Both levels have been taken to a final database and GDS.
-The partition's sign-off figures below come from its third build, made by the flow of commit `e3afb6c` (grid
-row-end straps, port buffers, split clock leaves; repair on the extracted first route, then a second route): setup -81.4
-ps in `func` at SS, hold -135.4 ps at SS and -165.0 ps at FF, 151 router violations after six passes
+The partition's sign-off figures below come from its third build, made by the flow of commit `e3afb6c` (grid row-end
+straps, port buffers, split clock leaves; repair on the extracted first route, then a second route): setup -81.4 ps in
+`func` at SS, hold -135.4 ps at SS and -165.0 ps at FF, 151 router violations after six passes
 (`runs/route_ldpc_core.rst`). The route before it had setup -110.5 ps and hold -23.1 / -44.3 ps: setup and router
-violations improved, hold did not. The flow of this commit adds a fourth build's changes (FIFO macros two by two,
-balanced gated branches, SRAM clock chains, macro order by index), whose build has reached global route only (setup
--108.2 ps, hold -62.5 / -95.1 ps at global-route parasitics). The top has been detail-routed in nine passes on the
-partition's tree views (206 router violations left, `runs/route_ldpc_cluster.rst`) and has had no repair after routing.
-Hold and the clock trees of both levels are not closed, so the design is **not signed off**.
+violations improved, hold did not. The flow of this commit adds the fourth build's changes (FIFO macros two by two,
+balanced gated branches, SRAM clock chains, macro order by index, and a second detailed route that follows the first
+route's guides, `ECO_GUIDES`). The fourth build's final database reads, with the flow's SDC and extracted parasitics,
+setup -37.3 ps and hold +1.8 / -2.5 ps at SS / FF in `func` (-7.8 / -12.8 ps in `shift`) with 62 router violations; it
+has had no sign-off run yet, so the sign-off figures stay those of the third build. The top has been detail-routed in
+nine passes on the partition's tree views (206 router violations left, `runs/route_ldpc_cluster.rst`) and has had no
+repair after routing. Hold and the clock trees of both levels are not closed, so the design is **not signed off**.
 
 The partition's third full sign-off run (`runs/signoff_ldpc_core.rst`, verdict OPEN) passes 19 checks, among them every
 logic, function, grid, power, constraint and macro check, and leaves routing (34 shorts), drc (4 markers), lvs (19
@@ -62,11 +64,9 @@ failing test, given in its commit message. Coverage (99.8% of lines and branches
 
 Open items are listed in `signoff/pending` and in the run records. The main ones:
 
-- The partition's hold after its second route: -135.4 ps at SS and -165.0 ps at FF on the third build, from the
-  ungated FIFO registers into gated `u_cn_lanes` registers and from late SRAM clocks (latency 459.2 to 974.0 ps at
-  SS). The repair on the first route's extraction closed hold (+20 ps), and the second route moved the branches apart
-  again. The flow now pads each gated group to the latest group's mean and feeds the SRAMs through buffer chains
-  (`flow/cts.tcl`); the fourth build that carries this has reached global route only.
+- The partition's hold after its second route: -135.4 ps at SS and -165.0 ps at FF on the third build (sign-off),
+  where the second route had its own global route. The fourth build, whose second route follows the first route's
+  guides, reads +1.8 / -2.5 ps in the flow's view; its sign-off run is still to come.
 - The partition's port registers arrive 129.7 ps before the mean (sign-off bar 50 ps); the ungated tree is padded to
   the mean in the fourth build. Its setup miss is on the `llr_data` port registers (-82.2 ps at SS).
 - The partition's routing: 151 router violations after six passes of the third build's second route, 141 rule
