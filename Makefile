@@ -195,9 +195,11 @@ route_stage = $(if $(filter $(1),$(ECO_LEVELS)),edrt,drt)
 MODES := func shift capture bist
 
 ldpc_core_top_layer := M6
+ldpc_core_clock_bottom := M2
 ldpc_core_route_libs :=
 ldpc_core_route_libs_fast :=
 ldpc_cluster_top_layer := M7
+ldpc_cluster_clock_bottom := M5
 # CORE_VIEWS (set with the levels above) = cts_views takes the partition's views from its tree database instead of its
 # routed one, so that the top can be carried through its back end while the partition is routed; the top is then
 # balanced to estimated latencies.
@@ -209,11 +211,13 @@ ldpc_cluster_route_latency := build/ldpc_core/$(CORE_VIEWS)/ldpc_core_ss.latency
 
 backend_env = $(call openroad_env,$(1)) BLOCK_LIBS="$($(1)_route_libs)" BLOCK_LIBS_FAST="$($(1)_route_libs_fast)" \
   CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) HOLD_MARGIN=$(HOLD_MARGIN) REPAIR_TNS=$(REPAIR_TNS) \
-  LAYER_ADJUSTMENT="$(LAYER_ADJUSTMENT)" ALLOW_CONGESTION=$(ALLOW_CONGESTION) DRT_END_ITERATION="$(DRT_END_ITERATION)" TOP_LAYER=$($(1)_top_layer)
+  LAYER_ADJUSTMENT="$(LAYER_ADJUSTMENT)" ALLOW_CONGESTION=$(ALLOW_CONGESTION) DRT_END_ITERATION="$(DRT_END_ITERATION)" TOP_LAYER=$($(1)_top_layer) \
+  CLOCK_BOTTOM=$($(1)_clock_bottom)
 
 # Each stage's stamp holds only the settings that it reads.
 cts_settings = $(call openroad_settings,$(1)) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(SRAM_CLOCK_LEAD) $(HOLD_MARGIN) $(REPAIR_TNS)
-grt_settings = $(call openroad_settings,$(1)) $(HOLD_MARGIN) $(REPAIR_TNS) $(LAYER_ADJUSTMENT) $(ALLOW_CONGESTION) $($(1)_top_layer)
+grt_settings = $(call openroad_settings,$(1)) $(HOLD_MARGIN) $(REPAIR_TNS) $(LAYER_ADJUSTMENT) $(ALLOW_CONGESTION) $($(1)_top_layer) \
+  $($(1)_clock_bottom)
 
 backend_scripts := flow/scenes.tcl
 

@@ -7,6 +7,28 @@ set reports $::env(REPORT_DIR)
 # later estimate take M5.
 set_wire_rc -clock -layer M5
 
+# A tree buffer named NAME at (x, y) on the clock net INPUT, with a clock net of the same name at its output
+proc clock_buffer {name input x y} {
+  global block
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# TIE CELLS
+# Synthesis leaves one tie cell a module, and at the top one TIEHI drove the 51 unused set pins of the TAP and its
+# neighbours, with 611 ps of slew at SS on the second build. Each load gets a tie cell of its own beside it.
+foreach master [lsort -unique [lmap inst [$block getInsts] {
+  expr {[string match TIE* [[$inst getMaster] getName]] ? [[$inst getMaster] getName] : [continue]}
+}]] {
+  repair_tie_fanout $master/[expr {[string match TIEHI* $master] ? "H" : "L"}]
+}
+
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the registers, and fakeram
 # needs 50 ps of hold at its inputs. Their clock pins leave the net here and join the register tree afterwards.
@@ -24,9 +46,24 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
 
+# PARTITION CLOCK PINS
+# The tree builder clusters the partitions' clock pins with the clock gates, and on the top's second build a leaf
+# buffer drove two partitions 155 um away, with 447 ps of slew at their pins and 147 ps of wire (placement estimate).
+# They leave the net here and are fed after the tree is built (PARTITION FEEDS).
+set partition_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    lappend partition_clock_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "Partition clock pins taken off the tree: [llength $partition_clock_pins]"
+
 # CLOCK TREE
-# The partition's clock pin stays a sink, and the tree builder balances the top's registers against the insertion
-# delay of the partition's timing view.
 repair_clock_inverters
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable \
   -repair_clock_nets
@@ -122,6 +159,86 @@ foreach net [dict keys $slow_nets] {
 }
 puts "Leaf nets split: [dict size $slow_nets], buffer copies: $copies"
 
+# PARTITION FEEDS
+# Each partition's clock pin is fed from the tree net that gives it the earliest estimated arrival: the net's driver
+# arrival, 0.3 ps an um of wire and 27 ps a repeater (as for the SRAMs below), with repeaters every 50 um from the
+# net's pin to the partition's edge and a buffer of its own beside the clock pin. An early partition lets the top's
+# registers be padded less (GATED BRANCH BALANCE).
+proc tree_nets {root} {
+  set nets {}
+  set pending [list $root]
+  while {$pending ne {}} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+estimate_parasitics -placement
+set feed_users {}
+set feed_index 0
+foreach entry $partition_clock_pins {
+  lassign $entry iterm net
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set box [[$iterm getInst] getBBox]
+  # Just outside the partition, across the nearest edge from the pin
+  set gap [expr {2 * $dbu}]
+  set edges [list [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMin] - $gap}] $pin_y] \
+    [list [expr {[$box xMax] - $pin_x}] [expr {[$box xMax] + $gap}] $pin_y] \
+    [list [expr {$pin_y - [$box yMin]}] $pin_x [expr {[$box yMin] - $gap}]] \
+    [list [expr {[$box yMax] - $pin_y}] $pin_x [expr {[$box yMax] + $gap}]]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] depth end_x end_y
+  set best {}
+  foreach tree_net [tree_nets $net] {
+    if {[dict exists $feed_users [$tree_net getName]] && [dict get $feed_users [$tree_net getName]] >= 2} {
+      continue
+    }
+    set driver [$tree_net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    foreach member [$tree_net getITerms] {
+      lassign [$member getAvgXY] found x y
+      set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+      set repeaters [expr {int(ceil($distance / (50.0 * $dbu)))}]
+      set estimate [expr {$arrival + 0.3 * $distance / $dbu + 27.0 * ($repeaters + 1)}]
+      if {$best eq {} || $estimate < [lindex $best 0]} {
+        set best [list $estimate $tree_net $x $y $distance $repeaters]
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "no tree net found to feed [[$iterm getInst] getName]"
+  }
+  lassign $best estimate tree_net tap_x tap_y distance repeaters
+  dict incr feed_users [$tree_net getName]
+  set feed $tree_net
+  for {set i 0} {$i <= $repeaters} {incr i} {
+    set f [expr {double($i + 1) / ($repeaters + 1)}]
+    set feed [clock_buffer partition_clock_[incr feed_index] $feed [expr {$tap_x + $f * ($end_x - $tap_x)}] \
+      [expr {$tap_y + $f * ($end_y - $tap_y)}]]
+  }
+  $iterm connect $feed
+  puts [format "%s fed from %s, %.1f um away, %d buffers, estimated %.1f ps" [[$iterm getInst] getName] \
+    [$tree_net getName] [expr {$distance / double($dbu)}] [expr {$repeaters + 1}] $estimate]
+}
+estimate_parasitics -placement
+foreach entry $partition_clock_pins {
+  set pin [get_pins [[[lindex $entry 0] getInst] getName]/clk]
+  puts [format "%s clock pin at %.1f ps, slew %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise] \
+    [get_property $pin slew_max]]
+}
+
 # GATED BRANCH BALANCE
 # The tree builder gives each clock gate a tree of its own, and a gate over a thousand registers spread over the lanes
 # ends 150 to 200 ps later than one over the 32 registers of a queue entry or than the ungated registers: on the second
@@ -190,8 +307,6 @@ proc clock_group_name {root} {
 
 proc pad_clock_root {root count index_var} {
   upvar 1 $index_var index
-  global block
-  set master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
   if {[string match *Net* $root] && [$root getName] ne "clk_regs"} {
     puts "Clock group below [$root getName] is not padded"
     return
@@ -210,14 +325,7 @@ proc pad_clock_root {root count index_var} {
   lassign [$load getAvgXY] found x y
   $load disconnect
   for {set i 0} {$i < $count} {incr i} {
-    set buffer [odb::dbInst_create $block $master clock_pad_$index]
-    set output [odb::dbNet_create $block clock_pad_$index]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net $output
+    set net [clock_buffer clock_pad_$index $net $x $y]
     incr index
   }
   $load connect $net
@@ -255,6 +363,42 @@ for {set round 0} {$round < $rounds} {incr round} {
       }
     }
   }
+  # SHARED TRUNK
+  # At the top, the padding that every register group needs goes once, ahead of the split into the gate and register
+  # trees, with the partitions' feeds left before it. On the top's second build each group had a chain of its own of
+  # 24 to 27 buffers, and the chains and the wires between them scaled apart at FF (168 ps of skew between two
+  # dispatch rows, with 1,280 hold misses there after repair).
+  if {$round == 0 && [llength $partition_clock_pins]} {
+    set shortest {}
+    dict for {root entry} $means {
+      lassign $entry count mean
+      if {$count < 1000000 && ($shortest eq {} || $target - $mean < $shortest)} {
+        set shortest [expr {$target - $mean}]
+      }
+    }
+    set trunk [expr {int(floor($shortest / $buffer_delay)) - 1}]
+    if {$trunk > 0} {
+      set split_net [[[[$block findNet clk_regs] getFirstOutput] getInst] findITerm A]
+      set split_net [$split_net getNet]
+      set roots [lmap iterm [$split_net getITerms] {
+        expr {[$iterm isInputSignal] && ![string match partition_clock_* [[$iterm getInst] getName]] ? $iterm : [continue]}
+      }]
+      lassign [[lindex $roots 0] getAvgXY] found x y
+      set net $split_net
+      for {set i 0} {$i < $trunk} {incr i} {
+        set net [clock_buffer clock_trunk_$i $net $x $y]
+      }
+      foreach iterm $roots {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      puts [format "Clock trunk: %d buffers ahead of %s (earliest group %.1f ps short)" $trunk \
+        [join [lmap iterm $roots {[$iterm getInst] getName}] ", "] $shortest]
+      estimate_parasitics -placement
+      set means [clock_group_means]
+    }
+  }
+
   set padded 0
   set short_total 0.0
   dict for {root entry} $means {
@@ -353,25 +497,6 @@ if {[llength [get_clocks -quiet tck]]} {
 # chain of tree buffers from a net that may arrive up to 300 ps early: repeaters every 50 um or less from the net's pin
 # to the SRAM, then buffers beside the pin for the rest of the lead. The net and its pin are chosen for the chain's
 # estimated arrival nearest the target, and for distance.
-proc tree_nets {root} {
-  set nets {}
-  set pending [list $root]
-  while {$pending ne {}} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-        }
-      }
-    }
-  }
-  return $nets
-}
 
 estimate_parasitics -placement
 set arrivals {}
@@ -411,7 +536,6 @@ foreach entry $sram_clock_pins {
   dict set candidates_by_net [$net getName] $candidates
 }
 
-set buffer_master [$db findMaster $::env(CTS_ROOT_BUFFER)]
 set users {}
 set index 0
 foreach entry $sram_clock_pins {
@@ -445,28 +569,18 @@ foreach entry $sram_clock_pins {
   # more than 50 um of wire and the tree's branch carries only a short stub; the rest stand beside the pin.
   set feed $tree_net
   for {set i 0} {$i < $chain} {incr i} {
-    set pad [odb::dbInst_create $block $buffer_master sram_clock_pad_${index}_$i]
-    set pad_net [odb::dbNet_create $block sram_clock_pad_${index}_$i]
-    $pad_net setSigType CLOCK
-    [$pad findITerm A] connect $feed
-    [$pad findITerm Y] connect $pad_net
     if {$i < $repeaters} {
       set f [expr {double($i) / $repeaters}]
-      $pad setLocation [expr {round($tap_x + $f * ($pin_x - 2 * $dbu - $tap_x))}] [expr {round($tap_y + $f * ($pin_y - $tap_y))}]
+      set feed [clock_buffer sram_clock_pad_${index}_$i $feed [expr {$tap_x + $f * ($pin_x - 2 * $dbu - $tap_x)}] \
+        [expr {$tap_y + $f * ($pin_y - $tap_y)}]]
     } else {
-      $pad setLocation [expr {$pin_x - 2 * $dbu}] $pin_y
+      set feed [clock_buffer sram_clock_pad_${index}_$i $feed [expr {$pin_x - 2 * $dbu}] $pin_y]
     }
-    $pad setPlacementStatus PLACED
-    set feed $pad_net
   }
-  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
-  set clock_net [odb::dbNet_create $block sram_clock_$index]
-  $clock_net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $clock_net
+  # The SRAM's own buffer and net keep the names sram_clock_buffer_N and sram_clock_N
+  set clock_net [clock_buffer sram_clock_$index $feed [expr {$pin_x - 2 * $dbu}] $pin_y]
+  [$block findInst sram_clock_$index] rename sram_clock_buffer_$index
   $iterm connect $clock_net
-  $buffer setLocation [expr {$pin_x - 2 * $dbu}] $pin_y
-  $buffer setPlacementStatus PLACED
   puts [format "%s from %s at %.1f ps, %.1f um away, %d chain buffers" [[$iterm getInst] getName] [$tree_net getName] \
     $arrival [expr {$distance / double($dbu)}] $chain]
   incr index
@@ -500,6 +614,9 @@ repair_design
 repair_timing -setup -skip_buffer_removal -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(REPAIR_ITERATIONS)
 # At a buffer share of 20% the repair of the partition stopped (RSZ-0060) after 16,942 buffers, with the input port
 # registers' paths still 217 ps short, so the share is raised to carry the database on; see runs/route_ldpc_core.rst.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+# The first pass can stop early (RSZ-0064): on the top's third tree it left the input port registers at -72.1 ps with
+# the margin, and a second pass from there reached -22.3 ps.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
 detailed_placement
 optimize_mirroring

@@ -6,11 +6,14 @@ set_wire_rc -clock -layer M5
 set reports $::env(REPORT_DIR)
 
 # ROUTING LAYERS
-# Signals stay at or below the level's top layer, and M8 and M9 carry only the top's power grid. Clock nets take the
-# same layers: held to M4 and above, with their spacing rules, they stopped the partition's global route at once with
-# GRT-0229 (one edge in a logic channel at over 100 times its capacity).
+# Signals stay at or below the level's top layer, and M8 and M9 carry only the top's power grid. Clock nets start at
+# CLOCK_BOTTOM. In the partition they take every signal layer: held to M4 and above, with their spacing rules, they
+# stopped its global route at once with GRT-0229 (one edge in a logic channel at over 100 times its capacity). The top
+# uses 6% of its tracks, and its clock nets stay on M5 to M7, the layer that the tree and every estimate assume. On M2
+# to M7 the top's third tree read 104 ps more setup miss and 212 ps more hold miss at FF after global routing than on
+# the placement estimate.
 set top_layer $::env(TOP_LAYER)
-set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+set_routing_layers -signal M2-$top_layer -clock $::env(CLOCK_BOTTOM)-$top_layer
 
 # The macros block M1 to M4, so every route across a tier runs on M5, or on M3 in the channels. At the stock 0.25 on
 # every layer the placed partition overflowed by 101,000 on those two layers with M4 and M6 at 16% use, so the vertical

@@ -810,6 +810,49 @@ if {$level eq "ldpc_core"} {
   }
   judge scan/partition_enables [expr {$found == 4 && $held == $found}] \
     "$held of $found partitions take scan_en on their scan_en pin uninverted[expr {[llength $faults] ? "; not: [some $faults {; }]" : ""}]"
+
+  # The flow's SDC bounds paths through the partitions' scan_out pins by the shift period, which holds only if they
+  # reach nothing but the next partition's scan_in, through repeaters and lockup latches, or a scan_out port's gate.
+  set faults {}
+  set pins 0
+  set ends 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ldpc_core"} continue
+    foreach iterm [$inst getITerms] {
+      if {![string match scan_out* [[$iterm getMTerm] getName]]} continue
+      incr pins
+      set pending [list [$iterm getNet]]
+      set seen {}
+      while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
+        if {[llength [$net getBTerms]]} {
+          lappend faults "[plain [$inst getName]]/[[$iterm getMTerm] getName] reaches port [[lindex [$net getBTerms] 0] getName]"
+        }
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} continue
+          set other [$load getInst]
+          set name [plain [$other getName]]
+          set master [[$other getMaster] getName]
+          if {[llength [repeater_input $other]]} {
+            lappend pending [[$other findITerm Y] getNet]
+          } elseif {[string match scan_lockup_* $name] && [[$load getMTerm] getName] eq "D"} {
+            lappend pending [[$other findITerm Q] getNet]
+          } elseif {$master eq "ldpc_core" && [string match scan_in* [[$load getMTerm] getName]]} {
+            incr ends
+          } elseif {[string match scan_out_gate_* $name]} {
+            incr ends
+          } else {
+            lappend faults "[plain [$inst getName]]/[[$iterm getMTerm] getName] reaches $name/[[$load getMTerm] getName] ($master)"
+          }
+        }
+      }
+    }
+  }
+  judge scan/partition_outputs [expr {$pins == 4 * $chain_count && ![llength $faults]}] \
+    "$pins partition scan_out pins reach $ends ends, each a partition's scan_in or a scan_out port's gate[expr {[llength $faults] ? "; not: [some $faults {; }]" : ""}]"
 }
 
 # THRESHOLD VOLTAGE

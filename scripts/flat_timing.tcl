@@ -115,7 +115,10 @@ judge partitions [expr {![llength $missing_copies]}] \
 if {[llength $missing_copies]} { finish }
 
 # PARASITICS
-# The top's SPEF covers its own nets. Each copy takes the partition's SPEF under its own path.
+# The top's SPEF covers its own nets. Each copy takes the partition's SPEF under its own path, which joins a port net's
+# part inside the copy to the top's part at the hierarchical pin. Every file is read once and the top's first, because
+# a later read of the top's SPEF rebuilds each port net from the top's part alone. The SDC sets its port loads before
+# its first timing query, so the loads need no second read either.
 if {$top_spef ne ""} {
   read_spef $top_spef
   foreach copy $partitions {
@@ -133,7 +136,9 @@ if {$top_spef ne ""} {
     set name [string trim $line]
     set pin [get_pins -quiet $name]
     set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1} {
+    if {$net eq "NULL"} {
+      incr dangling
+    } elseif {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1} {
       incr dangling
     } else {
       lappend unannotated [string trim $line]
@@ -164,10 +169,6 @@ judge sdc [expr {!$sdc_failed && ![llength $unmatched]}] \
   [expr {$sdc_failed ? $message : "$sdc read, [llength $unmatched] constraints match nothing[expr {[llength $unmatched] ? ": [lindex $unmatched 0]" : ""}]"}]
 if {$sdc_failed} { finish }
 
-# A port load set after the parasitics is timed wrongly until they are read again, so the top's SPEF follows the SDC
-# once more. The partitions' nets carry no port load.
-if {$top_spef ne ""} { read_spef $top_spef }
-
 # The top's SDC names only its own macros. The partition's macros also have a typical view alone, and take the same
 # 10% derate here that the partition's SDC gives them.
 foreach macro $::env(MACROS) {
@@ -186,6 +187,71 @@ foreach {check side} {setup max hold min} {
   set worst [sta::worst_slack_cmd $side]
   set total [sta::total_negative_slack_cmd $side]
   judge $check/$mode/$corner [expr {$worst >= 0}] "WNS [picoseconds $worst] ps, TNS [picoseconds $total] ps"
+}
+
+# BOUNDARY NETS
+# A load across a copy's boundary from its driver must be reached through the parasitics of both levels and see wire
+# delay. The net's part on the far side is missing when the load has no path from the driver, or when the wire arc
+# to it is exactly zero in all four delays.
+if {$top_spef ne ""} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set unreached [dict create]
+  set partial_section 0
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ partially unannotated drivers\.$} $line]} {
+      set partial_section 1
+    } elseif {$partial_section && [regexp {^  (\S+)$} $line -> load]} {
+      dict set unreached $load 1
+    }
+  }
+  set far_loads [dict create]
+  set boundary_pins 0
+  foreach copy $partitions {
+    foreach hierarchical_pin [get_pins $copy/*] {
+      set net [get_nets -quiet -of_objects $hierarchical_pin]
+      if {$net eq "" || $net eq "NULL"} continue
+      set counted 0
+      foreach driver [sta::net_driver_pins $net] {
+        set driver_name [get_full_name $driver]
+        set driver_inside [string match $copy/* $driver_name]
+        foreach load [sta::net_load_pins $net] {
+          set load_name [get_full_name $load]
+          if {[string match $copy/* $load_name] == $driver_inside} continue
+          if {!$counted} { incr boundary_pins; set counted 1 }
+          if {[dict exists $far_loads [list $driver_name $load_name]]} continue
+          if {[dict exists $unreached $load_name]} {
+            set fault "no parasitic path"
+          } else {
+            set edges [get_timing_edges -from $driver -to $load]
+            if {![llength $edges]} {
+              set fault "no wire arc"
+            } else {
+              set delays [lmap property {delay_max_rise delay_max_fall delay_min_rise delay_min_fall} {
+                get_property [lindex $edges 0] $property
+              }]
+              set fault [expr {[tcl::mathfunc::max {*}$delays] == 0 ? "zero wire delay" : ""}]
+            }
+          }
+          dict set far_loads [list $driver_name $load_name] $fault
+        }
+      }
+    }
+  }
+  set faults [dict filter $far_loads value ?*]
+  set file [open $report_dir/boundary.txt w]
+  dict for {pair fault} $faults {
+    puts $file "[lindex $pair 1] from [lindex $pair 0]: $fault"
+  }
+  close $file
+  if {![dict size $far_loads]} {
+    judge boundary 0 "no load found across a partition boundary"
+  } else {
+    set examples [lrange [lmap {pair fault} $faults { string cat [lindex $pair 1] " (" $fault ")" }] 0 2]
+    judge boundary [expr {![dict size $faults]}] \
+      "[dict size $faults] of [dict size $far_loads] loads across $boundary_pins partition pins lack the far side's parasitics[expr {[dict size $faults] ? ": [join $examples {, }]" : ""}]"
+  }
 }
 
 # PATHS ACROSS THE PARTITION BOUNDARY

@@ -24,9 +24,17 @@ set_input_delay {*}$clk_arrival -max 400 [get_ports rst_n]
 set_input_delay {*}$clk_arrival -min 0 [get_ports rst_n]
 
 # PARTITION SCAN INPUTS
-# A partition's scan_in reaches only scan flops' SI pins, selected by scan_en (see func.sdc), so paths through those
-# pins are functional only in shift, at its 10 ns period. They keep half that period here, as the test controls do.
+# A partition's scan_in reaches only scan flops' SI pins, selected by scan_en (see func.sdc), and its scan_out reaches
+# only the next partition's scan_in or the gate of a scan_out port, so paths through those pins are functional only in
+# shift, at its 10 ns period. They keep half that period here, as the test controls do.
 set_max_delay 5000 -through [get_pins {u_core*/scan_in[*]}]
+set_max_delay 5000 -through [get_pins {u_core*/scan_out[*]}]
 
 # CROSSINGS
 source [file join [file dirname [info script]] jtag_crossings.sdc]
+
+# SCAN INPUTS TO THE TAP
+# Chain 0 enters the TAP's tdo register through its scan input, which is functional in shift alone, with tck on clk's
+# waveform at the 10 ns period (shift.sdc). The clk-to-tck bound above counts the port's clock reference in its input
+# delay, so the path keeps half the shift period here, as the test controls do.
+set_max_delay 5000 -from [get_ports {scan_in[*]}] -to [get_clocks tck]
