@@ -45,11 +45,20 @@ databases, and an estimate where it says so. The routed levels follow below it.
      - the fourth build's final database with the SE pin of ``scan_in[0]``'s flop moved to a NAND2 output and
        ``scan_in[1]`` also wired to a flop's D pin (``8 scan_in ports reach 7 scan inputs``, both named, 16 of 17);
        the top's placed database with ``u_core2/scan_en`` moved to the ``test_mode`` net (29 of 30)
+   * - ``scripts/check_floorplan.tcl``, item ``scan/partition_outputs`` (top)
+     - the fact behind the flow SDC's bound on paths through the partitions' ``scan_out`` pins: each of them reaches,
+       through repeaters and lockup latches, only the next partition's ``scan_in`` pin or a ``scan_out`` port's gate
+     - 32 pins reach 32 ends on the top's second build (final database)
+     - that database with ``u_core1/scan_out[2]`` also wired to a dispatch register's D pin (``reaches
+       u_dispatch/buffer[0]$_DFF_P_/D``, 30 of 31)
    * - ``scripts/flat_timing.sh``
-     - ``sta`` on both netlists, each core copy by its path, every mode at SS and FF, one session each
+     - ``sta`` on both netlists, each core copy by its path, every mode at SS and FF, one session each; item
+       ``boundary``: every load across a partition's edge from its driver is reached through the parasitics of both
+       levels and sees wire delay
      - estimate (placement parasitics, ideal clocks): setup -3.9 ps at SS in ``func``, ``capture`` and ``bist``,
        +223 ps in ``shift``; hold -6.4 ps at SS and -8.7 ps at FF in every mode, before any hold repair
-     - a missing partition SPEF
+     - a missing partition SPEF; for ``boundary``, the script's former order, which read the top's SPEF again after
+       the SDC (``1720 of 1720 loads across 1716 partition pins lack the far side's parasitics``)
    * - bump list (``scripts/signoff.sh``, step ``bump_list``)
      - the committed ``signoff/ldpc_cluster.bumps.toml``, which the top's sign-off reads as its IR feed points, equals
        the list that the top's grid stage writes (``cmp``)
@@ -117,12 +126,13 @@ in ``func`` and ``shift`` on the fourth build with the top's second build.
        VSS 0.266% (decode) and 0.296% (BIST), against 0.5%. The decode VSS worst point, 0.74% on the second route
        beside the row end whose VSS strap was dropped, is gone with the row-end fix (``power_grid.rst``)
    * - the three scripts above on the partition's fourth build (``route_ldpc_core.rst``, "Fourth build routed")
-     - ``check_floorplan.tcl STAGE=final`` 17 of 17 (93,226 cells, SLVT 0%, 8 chains of 1,269 to 1,270, 97,066
-       routed nets up to M6, 8 ``scan_in`` ports reaching only SI pins selected by ``scan_en``); ``scan_shift.sh`` pass (1,334 shift cycles, every chain with its netlist's length and
-       polarity); ``ir_check.sh --levels ldpc_core --out build/checks/ir_fifo`` (power table of the fourth sign-off
-       run) passes all four: decode 96.1 mW and BIST 206.5 mW after the factor of 1.25; VDD 0.353% (decode) and
-       0.340% (BIST), VSS 0.317% (decode) and 0.360% (BIST), against 0.5%. The worst points moved to the balance
-       buffers of the tree stage (``clock_pad_273`` at (262.3, 167.1) um) and a placement buffer at (242.2, 193.9) um
+     - ``check_floorplan.tcl STAGE=final`` 17 of 17 (93,226 cells, SLVT 0%, 8 chains of 1,269 to 1,270, 97,066 routed
+       nets up to M6, 8 ``scan_in`` ports reaching only SI pins selected by ``scan_en``); ``scan_shift.sh`` pass (1,334
+       shift cycles, every chain with its netlist's length and polarity); ``ir_check.sh --levels ldpc_core --out
+       build/checks/ir_fifo`` (power table of the fourth sign-off run) passes all four: decode 96.1 mW and BIST 206.5 mW
+       after the factor of 1.25; VDD 0.353% (decode) and 0.340% (BIST), VSS 0.317% (decode) and 0.360% (BIST), against
+       0.5%. The worst points moved to the balance buffers of the tree stage (``clock_pad_273`` at (262.3, 167.1) um)
+       and a placement buffer at (242.2, 193.9) um
    * - the top's second build on the partition's fourth build (``route_ldpc_cluster.rst``, "Second build")
      - ``check_floorplan.tcl STAGE=final`` 30 of 30 (60,459 cells, SLVT 0%, aspect 1.401, M7 highest signal layer, 8
        chains of 1,050 to 1,051 top flops, 33 crossings through lockup latches, 4 of 4 partitions on ``scan_en``);
@@ -133,9 +143,29 @@ in ``func`` and ``shift`` on the fourth build with the top's second build.
        ``u_core3``), +109.1 ps at FF; hold -225.0 ps at SS and -150.8 ps at FF, the worst on the crossing from
        ``u_core3/bist_fail[11]`` into ``u_dispatch/core_bist_fail[125]``; ``shift`` setup +15.1 ps, hold as ``func``.
        The top's timing against the partition's views reads -39.4 ps and -63.6 / -91.7 ps, so flat timing finds 49 ps
-       more setup miss, and 161 ps (SS) and 59 ps (FF) more hold miss, on paths across the levels; the cause has
-       not been traced. ``capture`` and
-       ``bist`` were not run on this build
+       more setup miss, and 161 ps (SS) and 59 ps (FF) more hold miss, on paths across the levels. The cause was
+       the script: it read the top's SPEF a second time after the SDC, and that read rebuilt every net across a
+       partition's edge from its top part alone (the clock net into ``u_core1`` and ``u_core3`` fell from 56.8 to
+       32.9 fF of wire, and the wire arcs into the partitions read 0). With each SPEF read once and the new item
+       ``boundary`` (``--modes func --corners "SS FF" --jobs 1``): setup -192.4 ps at SS, on
+       ``u_dispatch/llr_data[248]`` into ``u_core0``, where the top's part of the net carries 226.1 ps of wire and 685
+       ps of slew into a hold buffer inside the partition, which the partition's view (a setup time without
+       input-slew dependence) does not see;
+       hold -63.6 ps at SS, equal to the view-based figure, and -85.1 ps at FF (views -91.7 ps); the crossing from
+       ``u_core3/bist_fail[11]`` now reads -39.1 ps (views -47.5 ps). ``boundary`` passes (0 of 1,720 loads).
+       ``capture`` and ``bist`` were not run on this build
+   * - the top's third build on the partition's fourth build (``route_ldpc_cluster.rst``, "Third build")
+     - ``check_floorplan.tcl STAGE=final`` 31 of 31 (52,576 cells, SLVT 0%, 8 chains of 1,050 to 1,051 top flops, 33
+       crossings through lockup latches, 32 partition ``scan_out`` pins reaching 32 ends); ``scan_shift.sh
+       --fast-flops`` pass: 8 chains of 6,126 to 6,131 cycles, five with inverted polarity as traced, every ``scan_out``
+       low with ``scan_en`` low (176 s); ``flat_timing.sh --jobs 2 --out build/checks/flat3`` (every mode at SS and FF,
+       the fixed script) fails: ``func`` setup -156.6 ps at SS (TNS -20,354.8 ps), on ``u_dispatch/llr_data[250]`` into
+       ``u_core0``, where a top buffer drives 51.5 fF of wire to the partition's pin, and the partition's first cell, 3
+       um inside it, sees 796.6 ps of slew after 263.1 ps of wire; the partition's view gives the pin no slew limit and
+       no input-slew dependence, so the top's view-based -70.2 ps misses it. Hold +25.2 ps at SS and -9.8 ps at FF
+       (equal to the view-based figure); ``shift`` setup +100.5 ps, hold +31.3 / -7.9 ps (the only passing session is
+       ``shift`` at SS); ``capture`` and ``bist`` read as ``func`` (capture setup TNS -20,380.9 ps); ``boundary`` passes
+       in every session (0 of 1,720 loads)
 
 On the top's first final database the gate checks of ``check_floorplan.tcl`` and ``scan_shift.sh`` failed on four of
 the eight ``scan_out`` gates: timing repair had swapped the AND2's inputs, so the chain came in on B and ``scan_en``

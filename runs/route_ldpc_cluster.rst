@@ -146,14 +146,14 @@ two-pass route.
 Second build: on the routed partition's views
 ---------------------------------------------
 
-The top was built again from synthesis on the fourth build of the partition (``route_ldpc_core.rst``), laid out with
-its routed abstract and timed by its routed views (``CORE_VIEWS=final_views``, now also for the floorplan and
-placement), in a second checkout whose flow equals this commit's, except that global placement and placement read
-the flow SDC before its bound on the partitions' ``scan_in`` pins (``make ldpc_cluster-grt THREADS=8``, then
-``ldpc_cluster-drt``; the tree and later stages were run again with ``make -o`` on the placed database). The floorplan first stopped: the macro order of design review F3 read indices only in brackets,
-and the top's schedule store and egress macros carry theirs at the end of a name part (``u_bank0``); such a trailing
-number now counts too. Placement: 986 s of global placement, 828 s of placement with 267 input and 78 output port
-buffers.
+The top was built again from synthesis on the fourth build of the partition (``route_ldpc_core.rst``), laid out with its
+routed abstract and timed by its routed views (``CORE_VIEWS=final_views``, now also for the floorplan and placement), in
+a second checkout whose flow equals this commit's, except that global placement and placement read the flow SDC before
+its bound on the partitions' ``scan_in`` pins (``make ldpc_cluster-grt THREADS=8``, then ``ldpc_cluster-drt``; the tree
+and later stages were run again with ``make -o`` on the placed database). The floorplan first stopped: the macro order
+of design review F3 read indices only in brackets, and the top's schedule store and egress macros carry theirs at the
+end of a name part (``u_bank0``); such a trailing number now counts too. Placement: 986 s of global placement, 828 s of
+placement with 267 input and 78 output port buffers.
 
 Clock tree (``flow/cts.tcl``, 361 s). Three changes act at the top:
 
@@ -225,16 +225,124 @@ The flow SDC still times ``scan_in[0]`` into the TAP's ``tdo`` flop against the 
 the port's budget counts from the 1.3 ns clock arrival: -1,316.6 ps in the flow's reports, which no repair can meet.
 The sign-off modes do not time that path (``func`` holds ``scan_en`` at 0, and ``shift`` has no crossing bound).
 
+Third build: partitions fed early, one padding trunk
+----------------------------------------------------
+
+The third build takes the second build's placed database and the partition's fourth-build views, and runs the tree,
+global route, detailed route and final stage again with this commit's flow in a checkout of its own (``make -o`` on
+the placed database and the views). Its placement therefore predates the flow SDC's bounds on the scan paths, as the
+second build's did. The second build's tree and route pointed at four causes:
+
+- The tree builder clustered the four partitions' clock pins with the clock gates. One leaf buffer drove two
+  partitions 155 um away, with 447 ps of slew at their pins and 147 ps of wire on the placement estimate, so the
+  partitions' registers landed near 1.3 ns and every top group was padded to them.
+- Each group had its own padding chain of 24 to 27 buffers at its gate or the ungated root. The chains and the
+  wires between them scaled apart at FF: two dispatch rows differed by 168 ps there, and 1,280 of the hold misses at
+  FF lay between dispatch rows.
+- Global routing put clock nets on M2 to M7, while the tree and every estimate before it take M5.
+- Synthesis leaves one tie cell a module; one TIEHI drove 51 unused set pins of the TAP and its neighbours, with
+  611 ps of slew at sign-off.
+
+Changes in ``flow/cts.tcl`` and ``flow/global_route.tcl``:
+
+- The partitions' clock pins leave the net before the tree is built, and each is fed afterwards from the tree net that
+  gives it the earliest estimated arrival, through repeaters every 50 um and a buffer beside the pin.
+- At the top, the padding that every register group needs goes into one trunk ahead of the split into the gate and
+  register trees; the partitions' feeds leave before it. The per-group balance then pads only the remainder.
+- Each tie load gets a tie cell of its own (``repair_tie_fanout``).
+- Hold repair at the tree runs twice; the first pass stops early (RSZ-0064).
+- Clock nets at the top are routed on M5 to M7 (``CLOCK_BOTTOM``), the partition's on M2 to M6 as before.
+- The flow SDC bounds two more shift-only paths by half the shift period: ``scan_in`` into the TAP's ``tdo`` register
+  (the -1,316.6 ps of the second build's flow reports) and paths through the partitions' ``scan_out`` pins (-471.7
+  ps on a trial of the tree, ``u_core3/scan_out[0]`` across the die to ``scan_out[0]``). The structural fact behind
+  the second, that a partition's ``scan_out`` reaches only the next partition's ``scan_in`` or a port's gate, is the
+  item ``scan/partition_outputs`` of ``scripts/check_floorplan.tcl`` (32 of 32 on the second build; seen failing on a
+  database with one of those nets tied to a register's D pin).
+
+Tree (``make ldpc_cluster-cts THREADS=4``, 240 s; the committed script has the buffer creation of the four chains in
+one procedure since, and a rerun of it on the same database gave the same tree and setup TNS within 0.6 ps):
+
+- 52 tie cells in place of two. The tree builder left 9 delay buffers to bypass (171 on the second build, when it
+  balanced the partitions' pins as sinks).
+- The partitions' pins were fed from the port's wire-repeater nets: ``u_core0`` and ``u_core2`` 49 and 140 um away,
+  ``u_core1`` 294 um away through 7 buffers, ``u_core3`` from ``u_core1``'s chain. Their pins arrived at 299 to
+  538 ps with 22 to 23 ps of slew (second build's tree: 654 to 691 ps, with up to 447 ps of slew).
+- With the partitions at 642.2 ps of port-register latency, the balance target fell from 1,299.7 to 1,180.3 ps. The
+  trunk took 15 buffers (the earliest group was 384.5 ps short), and the balance added 87 more at the gates, the
+  ungated root and the early partitions' pins (430 on the second build). Groups and partitions ended within 1,169.2
+  to 1,193.4 ps at SS. tck was padded with 35 buffers (41).
+- Before repair: setup -217.9 ps at SS, hold -165.6 ps at SS and -137.5 ps at FF (TNS -31,272.6 and -35,445.8 ps;
+  on the second build's tree -175.7 / -135.2 ps with TNS -128,244.9 and -155,200.0 ps). The first hold pass left
+  -72.1 ps on the ingress port registers (RSZ-0064), the second reached -8.0 ps. After repair and legalization:
+  setup -52.6 ps at SS, hold +32.9 ps at SS and -0.0 ps at FF (placement estimate, flow SDC).
+
+Tried on the same placed database and not taken:
+
+- A leaf fanout of 5 or 8 for the tree builder (``set_max_fanout`` before the tree, which the builder reads as its
+  stop criterion) left as many long clock nets as the default of 15 (95 to 102 nets over 40 um, against 99).
+- Feeding the leaf buffers of late port registers again from a tree net chosen for their arrival (as the SRAMs are
+  fed) took the port registers over 50 ps from the mean from 49 of 337 down to 2 in the best variant, but the load
+  that the new taps put on shared nets moved other leaves late by up to 120 ps in the others; no variant was
+  robust.
+
+Global route: with clock nets on M2 to M7 the route read setup -219.5 ps and hold -121.9 / -224.8 ps before repair
+(TNS at FF -58,684.4 ps), against -95.6 ps and +30.4 / -12.6 ps with clock nets on M5 to M7 (no overflow on either,
+6.3% of the tracks used). The stage's hold repair (``ALLOW_CONGESTION=0``) found 1,090 endpoints inside its margin
+and recorded no progress in 12 minutes, as on the second build, so the stage ran with ``ALLOW_CONGESTION=1``, which
+leaves it out (``make ldpc_cluster-grt THREADS=8 ALLOW_CONGESTION=1``, 414 s, no overflow). After its setup repair:
+setup -59.9 ps at SS (5 endpoints, scan hops into ``SI`` pins, which the flow SDC times at 1 GHz), hold +28.8 ps at
+SS and -11.2 ps at FF (TNS -94.0 ps).
+
+Detailed route (``make ldpc_cluster-drt THREADS=8 ALLOW_CONGESTION=1 DRT_END_ITERATION=8``, 6,143 s, eight threads,
+37 GB): 23,773, 5,761, 4,074, 392, 89, 14, 10, 10 and 0 violations in passes 0 to 8 (the second build left 2). The
+final stage (115 s) placed 659,272 fill cells and renamed 206 nets apart from instances; the top holds 52,576 cells
+beside the four partitions, 10,204 of them hold buffers (17,936 on the second build), with 15 trunk, 15 feed, 122
+balance and tck, and 54 SRAM clock buffers, and 52 tie cells.
+
+.. list-table:: Third build of the top, final database (each mode's SDC, extracted, partition's routed views)
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS / TNS at SS
+     - Setup WNS at FF
+     - Hold WNS / TNS at SS
+     - Hold WNS / TNS at FF
+   * - ``func``, ``capture``, ``bist``
+     - -70.2 / -1,155.6
+     - 0.0
+     - +31.3 / 0
+     - -9.8 / -41.8
+   * - ``shift``
+     - +100.5 / 0
+     - +554.4
+     - +31.3 / 0
+     - -0.6 / -0.6
+
+Against the second build (``func`` setup -39.4 ps, hold -63.6 / -91.7 ps; ``shift`` hold -83.1 ps at FF), hold is nearly
+closed and setup is 30.8 ps worse. Register clock latency at SS now runs from 889.8 ps (an egress SRAM's clock pin) to
+1,142.1 ps (``u_egress/hd_data_q[80]``), against up to 1,423.2 ps; the partitions' clock pins from 434.6 ps
+(``u_core1``). The worst setup paths lie inside ``u_staging``, from ``read_bank_2[0]`` through three placement buffers
+(the last drives 49 loads with 231 ps of slew) and the read multiplexer into ``read_data[146]`` (-70.2 ps), with the
+launch register's clock 49.1 ps later than the capture register's once common path is counted. Next comes a scan hop
+from ``u_core1``'s ``scan_out[0]`` into the lockup latch ahead of ``u_core2`` (-64.1 ps with 368.5 ps borrowed), which
+``func`` times since the latch is clocked there too. The global route had read -59.9 ps on the scan hops alone, so the
+staging paths lost their margin to the routed wires. ``scripts/check_floorplan.tcl STAGE=final`` passes 31 of 31.
+
 Open
 ----
 
-- Hold at the top: the ``s_axis_tdata`` port registers miss by up to 91.7 ps at FF (``func``) and 83.1 ps
-  (``shift``). The tree's hold repair stopped on them, the global route's did not progress, and the top has no
-  repair after routing. The top's clock latency (1.3 ns at SS) comes from padding its groups to the partitions'
-  registers at the gates and the ungated root, below the point where the branches part; a shared trunk for the top's
-  groups, with the partitions on an early branch of their own, would leave less clock path outside the common part.
-- Setup -39.4 ps at SS on the partition inputs, staging and egress paths.
-- 2 router violations after nine passes; the layout checks (routing, drc, lvs), ir and a whole sign-off run have not
-  been made on this build.
-- The flow SDC's bound on ``scan_in[0]`` into ``tdo`` (-1,316.6 ps in the flow's reports) is met by no repair; the
-  sign-off modes do not time it.
+- Setup at the top: -70.2 ps at SS on the third build (67 endpoints), in ``u_staging``'s read multiplexer, whose
+  select fans out through placement buffers with up to 231 ps of slew, and on scan hops into the lockup latches ahead
+  of the partitions. The top has no repair on its extracted route; the partition's ECO stages (``ECO_LEVELS``) would
+  take it, at about 1.7 hours for the second route.
+- Hold at FF: -9.8 ps on 14 endpoints (scan paths inside ``u_dispatch``), after the tree's two passes; the global
+  route's hold repair makes no progress on this database and is left out.
+- One egress port register (``u_egress/hd_data_q[92]``) lies 80.1 ps after the mean arrival at SS, behind a leaf
+  whose input wire is long; the tree builder's leaf-level nets reach up to 170 um.
+- Flat timing (``own_checks.rst``) reads setup -156.6 ps at SS on ``u_dispatch/llr_data[250]`` into ``u_core0``:
+  a top buffer (``place12718``, BUFx4f) drives 51.5 fF of wire to the partition's pin, and the partition's first
+  cell, 3 um inside it, sees 796.6 ps of slew after 263.1 ps of wire. The partition's view gives its pins no slew
+  limit and no input-slew dependence, so neither the top's repair nor its timing sees this; the next build needs a
+  slew limit on the partitions' input pins in the flow SDC.
+- The layout checks of the third build: ``lvs`` passes; ``drc`` and ``routing`` had not reported at this commit
+  (``signoff_ldpc_cluster.rst``).

@@ -224,6 +224,15 @@ routing.
      - 0 at global route
      - 2 (router, after nine passes)
      - 430 balance and 41 tck buffers, 17,936 hold buffers at the tree
+   * - top, third build (``route_ldpc_cluster.rst``)
+     - ``ldpc_cluster``
+     - detailed route in nine passes, final database; sign-off ``timing``, ``function``, ``logic``, ``lvs`` in parts
+     - -70.2
+     - -1,156
+     - +31.3 ps SS, -9.8 ps FF
+     - 0 at global route (clocks on M5 to M7)
+     - 0 (router, after nine passes)
+     - 15 trunk, 15 feed, 87 balance and 35 tck buffers, 10,204 hold buffers
 
 Other records: ``model_cycles.rst`` (cycle model by cause), ``verification.rst`` (testbench, coverage and mutants),
 ``own_checks.rst`` (the project's own checks), ``power_grid.rst`` (grids against the IR targets),

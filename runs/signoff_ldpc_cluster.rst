@@ -171,3 +171,44 @@ checks and a whole run were not made on this build.
   and 98.6 ps at FF.
 - ``parasitics``, ``corners``, ``sdc``, ``constrained``, ``exceptions`` (with the new false path through the
   partitions' ``scan_in`` pins) and ``crossings`` pass. The timing run took 31 min, the function run 25 min.
+
+The layout decks were then run on the second build alone (``--only routing,drc,lvs -j 2 --out
+build/signoff/top2_decks``), and stopped after an hour to free the machine for the third build:
+
+- ``lvs`` passes every item (1,704 s): no open, short or port fault in the GDS's metal traced to the cells' pins,
+  with the partition traced to its pins only and the three top SRAMs as black boxes. Its only failure is the pending
+  row ``ldpc_cluster:lvs``, which now names nothing that fails. The first build had 22 shorts.
+- ``routing`` had checked one tile strip, in six parts, when it was stopped: two M2 spacing markers at (331.8,
+  354.5) um between the obstruction of ``u_core0``'s abstract and a top net. The rest of the die was not checked.
+- ``drc`` had run 20 of its 1,331 windows (a fifth of the die's 10 um windows, each cut to a GDS of about 15 MB) in
+  30 minutes; a pair of windows took 1 minute at first and 9 minutes once the machine's memory was short. The 20
+  windows' reports already hold markers of rules outside the stock list of ``signoff help decks``: M4.S.2 (236, in
+  four windows, most of them pairs of M4 edges 24 nm apart along x = 477.4 um near y = 400 um), GCUT.AUX.1 (148,
+  spread over 18 windows) and M2.A.1 (19), beside the stock via and spacing rules, so the check would not have
+  passed. The command gave no verdict. At that pace it needs the machine to itself, with more windows side by side.
+
+Third build of the top
+----------------------
+
+The third build (``route_ldpc_cluster.rst``, "Third build") was judged in parts from the checkout it was built in:
+``--only timing,crossings -j 4 --out build/signoff/top3_timing`` and ``--only function,logic -j 3 --out
+build/signoff/top3_funclogic`` side by side (31 and 26 min), then ``--only lvs -j 2`` and ``--only drc -j 6``, each
+with an ``--out`` of its own.
+
+- Function and logic: all ten checks pass again on the new netlist (52 tie cells, the feeds, trunk and 10,204 hold
+  buffers); ``mutants`` passes with three survivors in its log, as on the first build (a reset stuck at 1 in
+  ``u_dispatch`` and in a core's March unit, and an inverted BIST address bit on an LLR SRAM).
+- ``slack``: setup -70.2 ps at SS in ``func``, ``capture`` and ``bist`` (67 endpoints, TNS -1,156 ps,
+  ``u_staging/read_bank_2[0]`` into ``read_data[146]``); hold passes at SS and TT and misses by 9.8 ps at FF in
+  every mode (14 endpoints, TNS -41.9 ps, scan paths inside ``u_dispatch``). The second build read setup -39.4 ps
+  and hold -63.6 / -77.6 / -91.7 ps.
+- ``clocks``: clock slew and the tree pass; one port register of 342 lies over 50 ps from the mean,
+  ``u_egress/hd_data_q[92]``, at 80.1 ps at SS (mean 994.4 ps), 69.9 ps at TT and 63.2 ps at FF. The second build
+  had 40 over, up to 123.1 ps.
+- ``electrical``: 58 pins over the slew limit at SS (worst ``u_staging/_7179_/A2``, 0.420 ns, the staging read
+  multiplexer's select), and one at TT and FF (``wire18219/A``, 0.325 ns); the TAP's set pins, the worst on the
+  second build at 0.611 ns, now have tie cells of their own. Every switching port has a buffer.
+- ``crossings``, ``parasitics``, ``corners``, ``sdc``, ``constrained`` and ``exceptions`` pass.
+- ``lvs`` passes every item (1,422 s); its only failure is the pending row, which is removed with this record.
+- ``drc`` had not reported at this commit: it ran alone beside the own checks, at about seven of its 1,331 windows a
+  minute. ``routing``, ``placement``, ``macros``, ``grid``, ``power`` and ``ir`` were not run on this build.
