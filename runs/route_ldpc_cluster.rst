@@ -342,7 +342,18 @@ Open
 - Flat timing (``own_checks.rst``) reads setup -156.6 ps at SS on ``u_dispatch/llr_data[250]`` into ``u_core0``:
   a top buffer (``place12718``, BUFx4f) drives 51.5 fF of wire to the partition's pin, and the partition's first
   cell, 3 um inside it, sees 796.6 ps of slew after 263.1 ps of wire. The partition's view gives its pins no slew
-  limit and no input-slew dependence, so neither the top's repair nor its timing sees this; the next build needs a
-  slew limit on the partitions' input pins in the flow SDC.
-- The layout checks of the third build: ``lvs`` passes; ``drc`` and ``routing`` had not reported at this commit
-  (``signoff_ldpc_cluster.rst``).
+  limit and no input-slew dependence, so neither the top's repair nor its timing sees this. The flow SDC now sets a
+  slew limit on the whole design (Fourth build, below).
+- The layout checks of the third build: ``lvs`` passes, ``drc`` is recorded in ``signoff_ldpc_cluster.rst``, and
+  ``routing`` was stopped unfinished to free memory for a fourth build.
+
+Fourth build, started
+---------------------
+
+The flow SDC now sets the cells' slew limit (320 ps) on the whole design, so that the repair sees the partitions'
+pins. On the third build's placed database, in a checkout of this commit's flow, the tree's ``repair_design`` found
+441 nets over the limit and inserted 862 buffers (9 nets and 14 buffers on the third build); the tree is otherwise
+the third build's (setup -52.6 ps at SS, hold +32.9 / -0.0 ps on the placement estimate). The global route
+(``ALLOW_CONGESTION=1``, 444 s, no overflow) read setup -87.0 ps and hold +30.3 / -12.2 ps before repair and -52.5
+ps and +26.9 / -12.9 ps after it (third build -59.9 ps and +28.8 / -11.2 ps). Its detailed route was running at this
+commit.

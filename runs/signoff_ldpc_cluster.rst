@@ -210,5 +210,10 @@ with an ``--out`` of its own.
   second build at 0.611 ns, now have tie cells of their own. Every switching port has a buffer.
 - ``crossings``, ``parasitics``, ``corners``, ``sdc``, ``constrained`` and ``exceptions`` pass.
 - ``lvs`` passes every item (1,422 s); its only failure is the pending row, which is removed with this record.
-- ``drc`` had not reported at this commit: it ran alone beside the own checks, at about seven of its 1,331 windows a
-  minute. ``routing``, ``placement``, ``macros``, ``grid``, ``power`` and ``ir`` were not run on this build.
+- ``drc`` (``--only drc -j 6``, 7,266 s, beside the own checks and the fourth build's tree) ran on 1,292 of the die's
+  6,460 windows and is open on one rule: M4.S.2 (minimum horizontal M4 spacing, 40 nm), 2 markers at (736.73,
+  426.78) and (736.76, 426.78) um in the top's own shapes over ``u_core1``. 2,217,913 markers lie in 17 rules that
+  stock blocks also break and are not judged. The partial run on the second build had shown M4.S.2 at an SRAM's pins
+  and GCUT.AUX.1 at cell abutments; the judged run of the third build names neither.
+- ``routing`` was started alone and stopped unfinished, to free memory for the fourth build's detailed route;
+  ``placement``, ``macros``, ``grid``, ``power`` and ``ir`` were not run on this build.

@@ -6,6 +6,12 @@ create_clock -name tck -period 20000 [get_ports tck]
 # scan_en and test_mode stay free here, so placement and the tree repair the shift paths for hold as well.
 source [file join [file dirname [info script]] ports.sdc]
 
+# SLEW AT THE PARTITIONS' PINS
+# The partition's timing view gives its pins no slew limit, so the repair left the top's nets into them alone: on the
+# third build 634 partition pins saw over 320 ps (up to 1.79 ns), and flat timing missed setup by 156.6 ps through one
+# of them. The design-wide limit is the cells' own.
+set_max_transition 320 [current_design]
+
 # TEST CONTROLS
 # scan_en and test_mode change only between shift and capture, while clk runs at the 10 ns shift period, and every
 # sign-off mode holds them. Their paths keep a bound of half the shift period here in place of a 1 GHz cycle.

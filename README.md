@@ -30,20 +30,22 @@ ir (0.59%) open in `signoff/pending`. It ran in a second checkout, so its `lock`
 and it wrote `runs/signoff.csv`. The top does not fit a whole run in the machine's 47 GB, so its checks run in parts
 (`runs/signoff_ldpc_cluster.rst`). On the top's third build every function, logic and crossing check passes, as do
 corners, parasitics, sdc, constrained, exceptions and lvs; slack, clocks (one port register of 342 at 80.1 ps from
-the mean) and electrical (58 slew pins at SS) are open. Its drc was still running at this commit and its routing
-check had not run; placement, macros, grid, power and ir were judged only on the first build (ir 0.78% VDD, 0.79%
-VSS).
+the mean), electrical (58 slew pins at SS) and drc (2 M4 spacing markers, on a fifth of the die's windows) are open.
+Its routing check was stopped unfinished; placement, macros, grid, power and ir were judged only on the first build
+(ir 0.78% VDD, 0.79% VSS).
 
-The flow of this commit adds, since the partition's fourth build: the delay-buffer bypass for module-prefixed names,
-the top's tree balanced against the partitions' port-register latency (written beside the partition's views), the
-tck tree padded to clk's for shift, macro order read from trailing indices, the top laid out with the routed
-partition's abstract, the partitions' clock pins fed early through repeaters of their own and one padding trunk for
-the top's register groups, a tie cell for each tie load, two hold-repair passes at the tree, and clock nets on M5 to
-M7 at the top. The top's `func`, `capture` and `bist` constraints declare paths through the partitions' `scan_in`
-pins false, and the flow SDC bounds the other shift-only paths (`scan_in` into the TAP, the partitions' `scan_out`)
-by half the shift period, with the structural facts behind both checked by `scripts/check_floorplan.tcl`. The top's
-third build was made by this flow in a checkout of its own on the second build's placement, which predates those
-bounds. The partition has not been built again with this flow.
+The flow of this commit adds, since the partition's fourth build: the delay-buffer bypass for module-prefixed names, the
+top's tree balanced against the partitions' port-register latency (written beside the partition's views), the tck tree
+padded to clk's for shift, macro order read from trailing indices, the top laid out with the routed partition's
+abstract, the partitions' clock pins fed early through repeaters of their own and one padding trunk for the top's
+register groups, a tie cell for each tie load, two hold-repair passes at the tree, clock nets on M5 to M7 at the top,
+and the cells' slew limit on the whole top design in its flow SDC (since the third build). The top's `func`, `capture`
+and `bist` constraints declare paths through the partitions' `scan_in` pins false, and the flow SDC bounds the other
+shift-only paths (`scan_in` into the TAP, the partitions' `scan_out`) by half the shift period, with the structural
+facts behind both checked by `scripts/check_floorplan.tcl`. The top's third build was made by the flow of `216ec3a`
+(this flow without the design-wide slew limit) in a checkout of its own on the second build's placement, which
+predates those bounds. The partition has not been built again with this
+flow.
 
 ### RTL freeze
 
@@ -84,12 +86,13 @@ Open items are listed in `signoff/pending` and in the run records. The main ones
   nets held to M4 or M5 and above stop the global route at once (GRT-0229).
 - The top's third build: setup -70.2 ps at SS in the staging read multiplexer and on scan hops into the lockup
   latches, hold -9.8 ps at FF, one port register 80.1 ps from the mean and 58 slew pins; the top has no repair on its
-  extracted route. Its drc and routing checks had not reported at this commit; the partial drc of the second build
-  found M4.S.2 markers at an SRAM's pins and GCUT.AUX.1 markers at cell abutments, rules outside the stock list.
+  extracted route. Its drc finds 2 M4.S.2 markers in the top's shapes over `u_core1`; its routing check has not
+  finished.
 - Flat timing of the third build finds setup -156.6 ps at SS on the dispatch data into the partitions: a top buffer
   drives 51.5 fF of wire to a partition's input pin, and the cell 3 um inside the pin sees 796.6 ps of slew. The
   partition's view has no slew limit on its pins and no input-slew dependence, so the top's repair and timing do
-  not see it; a slew limit on the partitions' pins in the flow SDC would let the repair buffer those nets.
+  not see it. The flow SDC of this commit sets the cells' slew limit on the whole design, and a fourth build of the
+  top with it was being routed at this commit (its tree's repair buffered 441 such nets).
 - The partition has not been built with this commit's flow (delay-buffer bypass fix, tie cells, two hold passes).
 
 ## Building and testing
