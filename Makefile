@@ -182,12 +182,18 @@ SRAM_CLOCK_LEAD ?= 50
 HOLD_MARGIN ?= 20
 REPAIR_TNS ?= 100
 LAYER_ADJUSTMENT ?= M2 0.25 M3 0.05 M4 0.25 M5 0.05 M6 0.25 M7 0.25
-ALLOW_CONGESTION ?= 0
+# Hold repair at global route made no progress on the top in 12 minutes, so by default it is left out (1) and hold is
+# repaired at the tree and on the extracted route. 0 also stops the stage on any overflow.
+ALLOW_CONGESTION ?= 1
+# Passes of the first detailed route: the partition's first route only guides its repair and second route.
 DRT_END_ITERATION ?=
+ldpc_core_drt_end_iteration := 1
+ldpc_cluster_drt_end_iteration := 8
+drt_end_iteration = $(if $(DRT_END_ITERATION),$(DRT_END_ITERATION),$($(1)_drt_end_iteration))
 # The levels in ECO_LEVELS are repaired on their extracted first route and routed again (stages eco, egrt, edrt);
 # the others go from their first route to the final stage.
 ECO_LEVELS ?= ldpc_core
-ECO_END_ITERATION ?= 5
+ECO_END_ITERATION ?= 8
 # The second detailed route follows the guides of ECO_GUIDES: eco keeps the first route's global route, with only the
 # nets that the repair touched routed again; egrt routes the repaired database globally from the start.
 ECO_GUIDES ?= eco
@@ -195,7 +201,7 @@ route_stage = $(if $(filter $(1),$(ECO_LEVELS)),edrt,drt)
 MODES := func shift capture bist
 
 ldpc_core_top_layer := M6
-ldpc_core_clock_bottom := M2
+ldpc_core_clock_bottom := M4
 ldpc_core_route_libs :=
 ldpc_core_route_libs_fast :=
 ldpc_cluster_top_layer := M7
@@ -211,7 +217,7 @@ ldpc_cluster_route_latency := build/ldpc_core/$(CORE_VIEWS)/ldpc_core_ss.latency
 
 backend_env = $(call openroad_env,$(1)) BLOCK_LIBS="$($(1)_route_libs)" BLOCK_LIBS_FAST="$($(1)_route_libs_fast)" \
   CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) HOLD_MARGIN=$(HOLD_MARGIN) REPAIR_TNS=$(REPAIR_TNS) \
-  LAYER_ADJUSTMENT="$(LAYER_ADJUSTMENT)" ALLOW_CONGESTION=$(ALLOW_CONGESTION) DRT_END_ITERATION="$(DRT_END_ITERATION)" TOP_LAYER=$($(1)_top_layer) \
+  LAYER_ADJUSTMENT="$(LAYER_ADJUSTMENT)" ALLOW_CONGESTION=$(ALLOW_CONGESTION) DRT_END_ITERATION="$(call drt_end_iteration,$(1))" TOP_LAYER=$($(1)_top_layer) \
   CLOCK_BOTTOM=$($(1)_clock_bottom)
 
 # Each stage's stamp holds only the settings that it reads.
@@ -248,7 +254,7 @@ build/$(1)/grt/$(1).odb: build/$(1)/grt/inputs.sha256
 	  $(openroad) flow/global_route.tcl)
 
 build/$(1)/drt/inputs.sha256: build/$(1)/grt/$(1).odb flow/detail_route.tcl flow/setup.tcl FORCE
-	$$(call stamp,$$(call openroad_settings,$(1)) $($(1)_top_layer) $(DRT_END_ITERATION))
+	$$(call stamp,$$(call openroad_settings,$(1)) $($(1)_top_layer) $(call drt_end_iteration,$(1)))
 
 build/$(1)/drt/$(1).odb: build/$(1)/drt/inputs.sha256
 	$$(call run,$(1),$$(call backend_env,$(1)) INPUT=build/$(1)/grt/$(1).odb OUTPUT=$$@ REPORT_DIR=$$(@D) \

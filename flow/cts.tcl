@@ -159,6 +159,110 @@ foreach net [dict keys $slow_nets] {
 }
 puts "Leaf nets split: [dict size $slow_nets], buffer copies: $copies"
 
+# Input pins of the driven clock nets with their slew at SS, as net and slew pairs
+proc clock_pin_slews {} {
+  global block
+  set slews {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} {
+        error "clock net [$net getName]: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      lappend slews $net [get_property $pin slew_max]
+    }
+  }
+  return $slews
+}
+
+# UPPER CLOCK NETS
+# The leaf copies hang on the net above their leaf. On the partition's fourth build each position gate's second-level
+# net carried 11 to 14 buffers over 250 to 270 um, with up to 307 ps of slew in the placement estimate and 320 to 505 ps
+# on the routed database at SS, and the repairs after the tree leave clock nets alone. In the partition, each clock net
+# whose loads see more than 150 ps in the estimate (180 ps at most once routed on that build) gets a buffer level below
+# it. Its loads are grouped like the leaves, and each group is fed by a buffer half way between the net's driver and
+# the group's centre, so that both nets stay short. The other nets under the same parent get the level as well, to
+# keep the branches of a gate at one depth. A net that this step built is never split again, since that would only
+# lengthen a chain.
+proc add_clock_levels {limit span count} {
+  global block
+  set built {}
+  set index 0
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set over {}
+    set left {}
+    foreach {net slew} [clock_pin_slews] {
+      if {$slew <= $limit} {
+        continue
+      }
+      if {[dict exists $built [$net getName]]} {
+        dict set left [$net getName] 1
+      } else {
+        dict set over [$net getName] $net
+      }
+    }
+    puts "Clock level round $round: [dict size $over] nets over $limit ps, [dict size $left] more on nets of this step"
+    if {![dict size $over]} {
+      break
+    }
+
+    # Siblings under the same parent
+    set nets {}
+    dict for {name net} $over {
+      set driver [[$net getFirstOutput] getInst]
+      set input [$driver findITerm A]
+      if {![string match BUF* [[$driver getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+        dict set nets $name $net
+        continue
+      }
+      foreach iterm [[$input getNet] getITerms] {
+        set sibling [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$sibling getMaster] getName]]} {
+          set output [[$sibling findITerm Y] getNet]
+          if {$output ne "NULL" && ![dict exists $built [$output getName]]} {
+            dict set nets [$output getName] $output
+          }
+        }
+      }
+    }
+
+    set added 0
+    dict for {name net} $nets {
+      lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+        }
+      }
+      foreach group [load_groups $loads $span $count] {
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group])}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group])}]
+        set output [clock_buffer clock_level_$index $net [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]]
+        foreach load $group {
+          [lindex $load 0] disconnect
+          [lindex $load 0] connect $output
+        }
+        dict set built [$output getName] 1
+        incr index
+        incr added
+      }
+    }
+    puts "Clock level round $round: [dict size $nets] nets with their siblings, $added buffers"
+  }
+}
+
+if {![llength $partition_clock_pins]} {
+  add_clock_levels 150.0 [expr {60 * $dbu}] 6
+}
+
 # PARTITION FEEDS
 # Each partition's clock pin is fed from the tree net that gives it the earliest estimated arrival: the net's driver
 # arrival, 0.3 ps an um of wire and 27 ps a repeater (as for the SRAMs below), with repeaters every 50 um from the
@@ -588,6 +692,13 @@ foreach entry $sram_clock_pins {
 global_connect
 estimate_parasitics -placement
 
+# Clock slew left by the tree
+if {![llength $partition_clock_pins]} {
+  set slews [lmap {net slew} [clock_pin_slews] {set slew}]
+  puts [format "Clock pins: %d, worst slew %.1f ps, %d over 150 ps (placement estimate)" [llength $slews] \
+    [tcl::mathfunc::max {*}$slews] [llength [lmap slew $slews {expr {$slew > 150.0 ? $slew : [continue]}}]]]
+}
+
 # Tree report
 sta::redirect_file_begin $reports/clock_tree.txt
 report_cts
@@ -632,4 +743,5 @@ report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -dig
 sta::redirect_file_end
 report_design_area
 
+rename_nets_apart
 write_db $::env(OUTPUT)

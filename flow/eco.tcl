@@ -5,10 +5,19 @@ set_propagated_clock [all_clocks]
 set reports $::env(REPORT_DIR)
 
 # EXTRACTED PARASITICS
-# Repair works on the routed wires, as sign-off sees them.
+# Repair works on the routed wires, as sign-off sees them. Nets named like instances lose their parasitics in the SPEF
+# (STA-1652 on 1,000 and more nodes of tree nets), so they are renamed first.
+rename_nets_apart
 define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $reports/routed.spef
+
+# Nets that the repair adds or changes are timed on the incremental global route. Without an estimate they fell back
+# to wire load models (EST-0027), without wire, and on the top's fourth build the hold repair then inserted 166
+# buffers, read its own result 12 ps worse and left input port paths 115 ps short of setup once routed.
+remove_fillers
+global_route -start_incremental -allow_congestion
+estimate_parasitics -global_routing
 foreach scene {ss ff} {
   read_spef -corner $scene $reports/routed.spef
 }
@@ -22,10 +31,10 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # Unchanged cells are locked, so legalization moves only new and resized ones and the rest keep the places that the
-# parasitics were extracted on. Nets that the repair adds or changes are timed on wire load models (EST-0027).
-remove_fillers
-global_route -start_incremental -allow_congestion
-repair_design
+# parasitics were extracted on.
+# The second route lays many nets out anew, and on the partition's fourth build seven data pins routed a second time
+# ended between 326 and 954 ps of slew (one net with 4.5 times its direct length), so the repair keeps 20% in hand.
+repair_design -slew_margin 20
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10} message]} {
   puts "WARNING: hold repair stopped: $message"
 }

@@ -21,23 +21,9 @@ global_connect
 check_placement -verbose
 
 # NET NAMES
-# A Verilog module holds its instances and nets in one name space. The tree stage names each leaf copy, balance buffer
-# and SRAM chain buffer like its output net, and a netlist with both names stopped Yosys in sign-off ("Cannot add
-# cell ... a signal with the same name") and left those nets without parasitics. Every net that shares its name with
-# an instance takes the suffix _net here, ahead of the database, netlists and SPEF.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    set new_name ${name}_net
-    if {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
-      error "net $name cannot take the name $new_name, which is in use"
-    }
-    $net rename $new_name
-    incr renamed
-  }
-}
-puts "Nets renamed apart from instances: $renamed"
+# Databases routed before the tree stage renamed its nets still carry nets named like instances, which stopped Yosys in
+# sign-off ("Cannot add cell ... a signal with the same name").
+rename_nets_apart
 
 # DATABASE AND NETLISTS
 # The database and DEF are written ahead of extraction, which drops the router's patches.

@@ -6,14 +6,27 @@ set_wire_rc -clock -layer M5
 set reports $::env(REPORT_DIR)
 
 # ROUTING LAYERS
-# Signals stay at or below the level's top layer, and M8 and M9 carry only the top's power grid. Clock nets start at
-# CLOCK_BOTTOM. In the partition they take every signal layer: held to M4 and above, with their spacing rules, they
-# stopped its global route at once with GRT-0229 (one edge in a logic channel at over 100 times its capacity). The top
-# uses 6% of its tracks, and its clock nets stay on M5 to M7, the layer that the tree and every estimate assume. On M2
-# to M7 the top's third tree read 104 ps more setup miss and 212 ps more hold miss at FF after global routing than on
-# the placement estimate.
+# Signals stay at or below the level's top layer, and M8 and M9 carry only the top's power grid. Clock nets that drive
+# no register start at CLOCK_BOTTOM, and leaf nets take the signal layers. The top's trunks run on M5 to M7, as the tree
+# and every estimate assume, and the partition's on M4 to M6, the clock port's pin being on M4. On M2 to M7 the top's
+# third tree read 104 ps more setup miss and 212 ps more hold miss at FF after global routing than on the placement
+# estimate.
 set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock $::env(CLOCK_BOTTOM)-$top_layer
+
+# CLOCK SPACING RULE
+# The partition's trunks are routed without the tree's double-spacing rule. Sixteen of its position clock gates stand in
+# one 10.8 um channel between message macros, and their trunks run 30 to 40 um along it. Once no layer in a trunk's
+# range has room for the rule on an edge, the router charges every further trunk there 100 times its cost. On M2 to M6
+# the other nets then went around those edges (6% more wire, setup -631 ps at SS before repair), and with M5 as the
+# trunks' only vertical layer one edge in the channel went past the router's limit (GRT-0229).
+if {$design eq "ldpc_core"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
 
 # The macros block M1 to M4, so every route across a tier runs on M5, or on M3 in the channels. At the stock 0.25 on
 # every layer the placed partition overflowed by 101,000 on those two layers with M4 and M6 at 16% use, so the vertical

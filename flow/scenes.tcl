@@ -112,3 +112,24 @@ proc report_scenes {file_name} {
   }
   sta::redirect_file_end
 }
+
+# NET NAMES
+# A Verilog module holds its instances and nets in one name space, and a SPEF node name such as net:12 reads as a pin
+# of an instance of that name. The tree stage names each leaf copy, balance buffer and SRAM chain buffer like its
+# output net, so every net that shares its name with an instance takes the suffix _net.
+proc rename_nets_apart {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      set new_name ${name}_net
+      if {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+        error "net $name cannot take the name $new_name, which is in use"
+      }
+      $net rename $new_name
+      incr renamed
+    }
+  }
+  puts "Nets renamed apart from instances: $renamed"
+}

@@ -811,8 +811,9 @@ if {$level eq "ldpc_core"} {
   judge scan/partition_enables [expr {$found == 4 && $held == $found}] \
     "$held of $found partitions take scan_en on their scan_en pin uninverted[expr {[llength $faults] ? "; not: [some $faults {; }]" : ""}]"
 
-  # The flow's SDC bounds paths through the partitions' scan_out pins by the shift period, which holds only if they
-  # reach nothing but the next partition's scan_in, through repeaters and lockup latches, or a scan_out port's gate.
+  # The flow's SDC bounds paths through the partitions' scan_out pins by the shift period, and func, capture and bist
+  # set them false. Both hold only if the pins reach nothing but the next partition's scan_in, through repeaters and
+  # lockup latches, or a scan_out port's gate.
   set faults {}
   set pins 0
   set ends 0

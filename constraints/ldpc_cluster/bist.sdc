@@ -30,5 +30,11 @@ set_false_path -hold -from [get_ports rst_n]
 # halves of that on the final databases (scan/in_selects in the partition, scan/partition_enables at the top).
 set_false_path -through [get_pins {u_core*/scan_in[*]}]
 
+# PARTITION SCAN OUTPUTS
+# A partition's scan_out reaches only the lockup latch ahead of the next partition's scan_in or the scan_en gate of a
+# scan_out port, so with scan_en at 0 the hop into the latch carries nothing that a flop samples before the next shift,
+# which shift.sdc times. scripts/check_floorplan.tcl checks that fanout on the final database (scan/partition_outputs).
+set_false_path -through [get_pins {u_core*/scan_out[*]}]
+
 # CROSSINGS
 source [file join [file dirname [info script]] jtag_crossings.sdc]
