@@ -166,6 +166,23 @@ in ``func`` and ``shift`` on the fourth build with the top's second build.
        (equal to the view-based figure); ``shift`` setup +100.5 ps, hold +31.3 / -7.9 ps (the only passing session is
        ``shift`` at SS); ``capture`` and ``bist`` read as ``func`` (capture setup TNS -20,380.9 ps); ``boundary`` passes
        in every session (0 of 1,720 loads)
+   * - the top's fourth build on the partition's fourth build (``route_ldpc_cluster.rst``, "Fourth build")
+     - ``check_floorplan.tcl STAGE=final`` 31 of 31; ``flat_timing.sh --modes "func shift" --jobs 2 --out
+       build/checks/flat4`` fails: ``func`` setup -86.1 ps at SS (TNS -17,298.2 ps) on the scan hop into
+       ``scan_lockup_0_core2``, which ``func`` no longer times, so the dispatch nets into the partitions no longer lead
+       (third build -156.6 ps); hold +25.2 ps at SS and -13.8 ps at FF; ``shift`` setup +65.4 ps, hold +13.6 ps at
+       SS and -8.8 ps at FF (``u_dispatch/sch_valid[1]`` into ``u_core1``); ``boundary`` passes. ``capture``, ``bist``
+       and ``scan_shift.sh`` were not run on this build
+   * - the top's fourth build after repair and a second route (``route_ldpc_cluster.rst``, "Fourth build repaired")
+     - ``check_floorplan.tcl STAGE=final`` 31 of 31 (56,045 cells, SLVT 0%); ``scan_shift.sh --fast-flops`` pass:
+       8 chains of 6,126 to 6,131 cycles (top segments of 1,050 to 1,051 and 4 x 1,269 to 1,270), five with inverted
+       polarity as traced, every ``scan_out`` low with ``scan_en`` low; ``flat_timing.sh --modes "func shift" --jobs
+       2 --out build/checks/flat5`` fails: ``func`` setup -188.1 ps at SS (TNS -22,571.4 ps) on ``s_axis_tvalid``
+       into ``u_ingress/port_taken`` through the repair's hold buffers, where the port budget counts from the flat
+       netlist's mean register arrival (1,128.7 ps, the partitions' registers included, against 1,055.4 ps with the
+       partition's views), hold +25.2 ps at SS and -2.0 ps at FF;
+       the worst crossing into a partition reads -25.2 ps (``u_dispatch/llr_data[252]`` into ``u_core0``); ``shift``
+       setup +57.8 ps, hold +20.1 ps at SS and -2.0 ps at FF; ``boundary`` passes
 
 On the top's first final database the gate checks of ``check_floorplan.tcl`` and ``scan_shift.sh`` failed on four of
 the eight ``scan_out`` gates: timing repair had swapped the AND2's inputs, so the chain came in on B and ``scan_en``

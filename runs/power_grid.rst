@@ -179,3 +179,33 @@ was not changed.
 The sign-off ``ir`` check of the partition reads its worst points elsewhere, at the FIFO SRAMs ``u_vfifo/g_part[2]``
 and ``[3]`` near x = 254 um (0.60% VSS and 0.59% VDD against 0.5%, ``signoff_ldpc_core.rst``), so the missing strap
 is not the whole of the partition's excess.
+
+Wider straps over the FIFO register files
+-----------------------------------------
+
+On the fourth build the sign-off ``ir`` check reads 0.59% on VDD (4.13 mV) and 0.60% on VSS, at the centres of the
+four FIFO register files (``fakeregfile_64x64``, 8.37 x 28.08 um, at the south edge). Each draws 7.09 mW in the
+sign-off's workload power, about 10 mA, seven times the current density of a 256x128 RAM. Since every M6 strap of
+the partition is a supply pin, the drop at a macro lies in its own M4 bars, the V4 cuts, the M5 straps over it and the
+V5 cuts to M6.
+
+We solved the grid stage alone for that: the fourth build's floorplan database through ``flow/pdn_core.tcl``, then
+OpenROAD's static solver with the macros' sign-off powers and each net fed at its M6 pin pieces, standard cells
+drawing nothing. On the fourth build's grid this reads 4.13 mV on VDD and 4.10 mV on VSS at the register files, the
+sign-off's figure on VDD and 0.01 points under it on VSS.
+
+============================================================== ========== ========== ==============
+Grid over the register files                                   VDD        VSS        256x128 RAMs
+============================================================== ========== ========== ==============
+M5 0.12 um pairs at 2.7 um (fourth build)                      0.590%     0.586%     0.112%
+M5 0.12 um pairs at 1.35 um, offset 0.675 um                   0.457%     0.455%     0.112%
+M5 0.12 um pairs at 1.35 um, offset 1.35 um                    0.419%     0.417%     0.112%
+M5 0.216 um pairs at 2.7 um                                    0.244%     0.238%     0.112%
+============================================================== ========== ========== ==============
+
+The 0.216 um straps double the V5 cuts at every M6 crossing and halve the strap resistance, and take about 12 M5
+tracks more per macro column and no strap more. The 1.35 um pitch at a 1.35 um offset put a strap on the macro's edge,
+where the builder inserted no via in 36 places. ``flow/pdn_core.tcl`` now gives the register files a grid of their
+own with 0.216 um straps; nothing outside the FIFO block changes. These are estimates of the grid alone, and the
+fifth build's sign-off ``ir`` run is the measure; its routing and layout checks will show whether the wider straps
+cost anything.

@@ -328,32 +328,100 @@ from ``u_core1``'s ``scan_out[0]`` into the lockup latch ahead of ``u_core2`` (-
 ``func`` times since the latch is clocked there too. The global route had read -59.9 ps on the scan hops alone, so the
 staging paths lost their margin to the routed wires. ``scripts/check_floorplan.tcl STAGE=final`` passes 31 of 31.
 
+Fourth build: a slew limit on the whole top
+--------------------------------------------
+
+The flow SDC now sets the cells' slew limit (320 ps) on the whole design, so that the repair sees the partitions'
+pins. On the third build's placed database, in a checkout of commit ``53913de``'s flow with that line added, the tree's
+``repair_design`` found 441 nets over the limit and inserted 862 buffers (9 nets and 14 buffers on the third build);
+the tree is otherwise the third build's (setup -52.6 ps at SS, hold +32.9 / -0.0 ps on the placement estimate). The
+global route (``ALLOW_CONGESTION=1``, 444 s, no overflow) read setup -87.0 ps and hold +30.3 / -12.2 ps before repair
+and -52.5 ps and +26.9 / -12.9 ps after it (third build -59.9 ps and +28.8 / -11.2 ps).
+
+Detailed route (``DRT_END_ITERATION=8``, 6,050 s, eight threads, 38.3 GB peak): 23,818, 5,484, 4,317, 464, 94, 30, 18,
+18 and 0 violations in passes 0 to 8. The final stage placed 658,971 fill cells; the top holds 53,458 cells beside
+the partitions, fill and taps aside (third build 52,576), 18,784 of them repair buffers.
+
+.. list-table:: Fourth build of the top, flow reports of the final stage (extracted, partition's routed views)
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS / TNS at SS
+     - Hold WNS at SS
+     - Hold WNS / TNS at FF
+   * - ``func``, ``capture``, ``bist``
+     - -85.5 / -580.7
+     - +31.6
+     - -13.8 / -363.7
+   * - ``shift``
+     - +65.4 / 0
+     - +13.6
+     - -2.6 / -3.2
+
+Setup TNS halved against the third build (-1,155.6 ps), and the flat timing's worst path across the partition's edge
+went from -156.6 to -86.1 ps (``own_checks.rst``): the dispatch nets into the partitions are buffered now. The worst
+path is the scan hop from ``u_core1/scan_out[0]`` into the lockup latch ahead of ``u_core2``, -85.5 ps with the
+latch's borrow counted, which ``func`` timed because the latch is clocked there. It carries nothing in ``func``,
+``capture`` or ``bist``, where ``scan_en`` is held at 0, so those modes' SDCs now set paths through the partitions'
+``scan_out`` pins false, on the fanout that ``scan/partition_outputs`` checks; ``shift`` times them. Next come the
+staging read multiplexer (-63.6 ps, ``u_staging/read_bank_2[0]`` into ``read_data[173]``) and hold at FF (-13.8 ps,
+106 endpoints, ``u_dispatch/buffer`` into ``u_dispatch/llr_data``). Register clock latency at SS runs from 889.5 ps
+to 1,161.8 ps (third build 889.8 to 1,142.1 ps).
+
+Fourth build repaired on its route and routed again
+----------------------------------------------------
+
+The partition's ECO stages were run on the top's fourth build in its checkout (``make ldpc_cluster-eco`` and
+``ldpc_cluster-edrt`` with ``ECO_LEVELS="ldpc_core ldpc_cluster" ECO_END_ITERATION=8 THREADS=8``, then the final
+stage), with the net renaming of ``flow/scenes.tcl`` ahead of extraction: before it, 206 tree nets named like their
+drivers lost their parasitics in the repair's SPEF (STA-1652 on over 1,000 nodes, among them the partitions' feeds
+and the trunk).
+
+Extracted before repair the top read setup -63.6 ps at SS and hold -22.1 ps at FF (TNS -705.9 ps). The repair (176 s)
+buffered 34 nets for slew, inserted 166 hold buffers and resized 21 cells for setup, and read setup +0.3 ps and hold
++21.9 / -36.8 ps on its own estimate: the hold repair ended 14.7 ps worse than it began. The second detailed route on
+the first route's guides took 6,239 s (24,359, 5,887, 4,481, 350, 92, 26, 22, 23 and 23 violations in passes 0 to 8;
+the first route ended at 0).
+
+.. list-table:: Fourth build of the top after repair and a second route, flow reports of the final stage
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS / TNS at SS
+     - Hold WNS at SS
+     - Hold WNS / TNS at FF
+   * - ``func``, ``capture``, ``bist``
+     - -114.8 / -3,735.8
+     - +37.0
+     - -1.0 / -1.0
+   * - ``shift``
+     - +57.8 / 0
+     - +20.1
+     - +3.9 / 0
+
+Hold is nearly closed and the staging read multiplexer passes, but input port paths now miss setup: ``s_axis_tvalid``
+into ``u_ingress/port_taken`` runs through eight hold buffers (-114.8 ps), and ``m_axis_tready`` into the egress
+output registers through four (-68.5 ps). The cause is in the repair's own timing. Nets that it adds or changes lose
+their extracted parasitics, and with no estimate to fall back on they were timed on wire load models, which carry no
+wire (EST-0027). A buffer inserted into a long net therefore made the paths through that net faster in the repair's
+view, so it kept inserting, and the routed wires then added the delay back on the setup side.
+
+``flow/eco.tcl`` now starts the incremental global route and estimates parasitics from it before the SPEF is read,
+so that changed nets are timed on their global route. On the same routed database the repair stage alone then found
+the same 1,668 hold endpoints, fixed them with 14 buffers and 34 resized cells, and read setup +1.7 ps and hold
++35.9 / -11.4 ps on its estimate, with no wire load fallback. That repair has not been routed; the top's next build
+will be on the partition's fifth build.
+
 Open
 ----
 
-- Setup at the top: -70.2 ps at SS on the third build (67 endpoints), in ``u_staging``'s read multiplexer, whose
-  select fans out through placement buffers with up to 231 ps of slew, and on scan hops into the lockup latches ahead
-  of the partitions. The top has no repair on its extracted route; the partition's ECO stages (``ECO_LEVELS``) would
-  take it, at about 1.7 hours for the second route.
-- Hold at FF: -9.8 ps on 14 endpoints (scan paths inside ``u_dispatch``), after the tree's two passes; the global
-  route's hold repair makes no progress on this database and is left out.
-- One egress port register (``u_egress/hd_data_q[92]``) lies 80.1 ps after the mean arrival at SS, behind a leaf
-  whose input wire is long; the tree builder's leaf-level nets reach up to 170 um.
-- Flat timing (``own_checks.rst``) reads setup -156.6 ps at SS on ``u_dispatch/llr_data[250]`` into ``u_core0``:
-  a top buffer (``place12718``, BUFx4f) drives 51.5 fF of wire to the partition's pin, and the partition's first
-  cell, 3 um inside it, sees 796.6 ps of slew after 263.1 ps of wire. The partition's view gives its pins no slew
-  limit and no input-slew dependence, so neither the top's repair nor its timing sees this. The flow SDC now sets a
-  slew limit on the whole design (Fourth build, below).
-- The layout checks of the third build: ``lvs`` passes, ``drc`` is recorded in ``signoff_ldpc_cluster.rst``, and
-  ``routing`` was stopped unfinished to free memory for a fourth build.
-
-Fourth build, started
----------------------
-
-The flow SDC now sets the cells' slew limit (320 ps) on the whole design, so that the repair sees the partitions'
-pins. On the third build's placed database, in a checkout of this commit's flow, the tree's ``repair_design`` found
-441 nets over the limit and inserted 862 buffers (9 nets and 14 buffers on the third build); the tree is otherwise
-the third build's (setup -52.6 ps at SS, hold +32.9 / -0.0 ps on the placement estimate). The global route
-(``ALLOW_CONGESTION=1``, 444 s, no overflow) read setup -87.0 ps and hold +30.3 / -12.2 ps before repair and -52.5
-ps and +26.9 / -12.9 ps after it (third build -59.9 ps and +28.8 / -11.2 ps). Its detailed route was running at this
-commit.
+- Setup at the top: the routed repair of the fourth build misses by 114.8 ps at SS on input port paths that its hold
+  repair lengthened while timing changed nets on wire load models; the fourth build before repair missed by 63.6 ps
+  in the staging read multiplexer. The repair with global-route estimates has been run only up to its own estimate.
+- Hold at FF: -1.0 ps on one endpoint after the repair and second route (-13.8 ps on 106 endpoints before it).
+- One egress port register (``u_egress/hd_data_q[92]``) lies 89.5 ps after the mean arrival at SS on the fourth
+  build, behind a leaf whose input wire is long; the tree builder's leaf-level nets reach up to 170 um.
+- The second route left 23 violations after nine passes (the first route of the same build ended at 0).
+- Layout checks: ``lvs`` passed on the second and third builds; ``drc`` ran on a fifth of the third build's windows
+  (``signoff_ldpc_cluster.rst``); ``routing`` has not finished on any build, for memory.
+- The top has not been built on the partition's fifth build.

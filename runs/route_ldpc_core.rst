@@ -598,6 +598,74 @@ stopped: the router did not keep the untouched nets' wires. The tree's clock net
 any case (``repair_design`` leaves clock nets alone), so the 45 tree buffer inputs need a change in the tree stage.
 The script is not part of the flow.
 
+Fifth build: register file grid, clock levels, trunks on M4 to M6
+-----------------------------------------------------------------
+
+The fifth build runs the flow of commit ``02862a4`` from the grid stage on (synthesis and floorplan as the fourth
+build), in a checkout of its own with ``THREADS=8`` for the back end. It takes four changes against the fourth build's
+misses:
+
+- The FIFO register files get 0.216 um M5 straps (``power_grid.rst``), for the sign-off IR of 0.59%.
+- Clock nets whose loads see more than 150 ps at the tree's estimate get a buffer level below them. On the fourth
+  build nine second-level nets of the position gates carried 11 to 14 loads (two leaf buffers and the leaf split's
+  copies) over 251 to 268 um, estimated at 220 to 307 ps and routed at 320 to 505 ps, which made 45 of the 52 slew
+  pins at sign-off. In a sample of about 40 nets those estimated under 150 ps routed at 180 ps or less.
+- Clock trunks in global routing lose the tree's double-spacing rule and take M4 to M6. Sixteen position clock gates
+  stand in one 10.8 um channel between message macros, with their trunks along it; once no layer in a trunk's range has
+  room for the rule on an edge, the router charges each further trunk there 100 times its cost. On M2 to M6 the other
+  nets went around those edges, and with the trunks held to M4 or M5 and up, one edge at (67.5, 142.6) um passed the
+  router's limit (GRT-0229, the earlier trials). On this build's placement, with the tree built without the clock
+  levels below, the global route alone read:
+
+  ======================================= ========= ==================== ===================== ==================
+  Clock trunks in global routing          Overflow  Setup at SS          Hold at SS            Hold at FF
+  ======================================= ========= ==================== ===================== ==================
+  M2 to M6, spacing rule (as before)      18        -631.2 / -63,760     -280.7 / -4,238       -258.4 / -27,144
+  M2 to M6, no rule                       0         -112.1 / -34,505     -80.3 / -1,281        -106.4 / -16,746
+  M5 to M6, no rule                       0         -109.2 / -10,446     +4.4 / 0              -44.4 / -1,137
+  M4 to M6, no rule (taken)               0         -64.5 / -10,843      +5.2 / 0              -42.3 / -1,716
+  ======================================= ========= ==================== ===================== ==================
+
+  (WNS / TNS in ps before repair; with the rule, M4 to M6 and M5 to M6 stop with GRT-0229.) The route without the
+  rule is 6% shorter. The trunks now have single spacing, so their coupling is higher; extracted timing will show it.
+  The second floorplan's first global route had already routed once the rules were removed (above).
+- Nets named like instances are renamed at the tree stage, and the repair on the extracted route times the nets it
+  changes on the incremental global route (``route_ldpc_cluster.rst``, "Fourth build repaired").
+
+Tree (``make ldpc_core-cts THREADS=4``, 1,861 s), against the same script without the clock levels on the same
+placed database (2,696 s):
+
+.. list-table:: Fifth build, tree stage (flow SDC, placement estimate)
+   :header-rows: 1
+
+   * - Tree
+     - Before repair: setup / hold SS / hold FF
+     - After repair: setup / hold SS / hold FF
+     - Hold buffers
+     - Register latency at SS
+   * - without clock levels
+     - -256.3 / -172.2 / -166.3
+     - -7.6 / +3.4 / -25.3
+     - 3,299
+     - 565.9 to 904.9
+   * - with clock levels (taken)
+     - -237.9 / -151.9 / -154.7
+     - -6.5 / +18.6 / +8.8
+     - 15,675
+     - 561.7 to 876.8
+
+The step added 305 buffers on 46 nets in one round (43 over 150 ps and their siblings); afterwards the worst of
+14,444 clock pins reads 256.4 ps, and two are over 150 ps, on nets that the SRAM clock chains built after the step.
+Hold repair inserted 15,675 buffers on this tree, against 3,299 without the step and 2,680 on the fourth build's
+tree; the cause has not been found.
+
+Global route (``make ldpc_core-grt THREADS=8``, 905 s against 3,101 s on the fourth build): no overflow, 1,200,441 um of
+wire, 19.8% of the tracks used (M3 28.3%, M2 22.3%). Before repair it read setup -93.4 ps at SS (TNS -7,328.1 ps)
+and hold +4.8 ps at SS and -40.6 ps at FF (TNS -2,316.1 ps), against -556.0 ps and -467.7 / -443.4 ps on the fourth
+build: the clock wires now land where the tree assumed them. After the stage's setup repair (64 buffers, 571 cells
+resized, 417 of them to LVT): setup -15.8 ps, hold +6.6 / -26.3 ps (the hold repair is left to the extracted route).
+The first detailed route was running at this commit.
+
 Open
 ----
 
@@ -621,4 +689,9 @@ Open
   the ingress clock gate, whose registers arrive at 1,341 ps at SS on the top's tree database against 651 ps for
   ``u_dispatch``. Every statement above that the chains are bypassed holds only for the unprefixed ones. Found after the third and fourth
   builds were made (the fourth build's final netlist holds 19: ``u_cn_lanes`` 9, ``u_layer_seq`` 5, ``u_vfifo`` 4,
-  ``u_llr_mem`` 1). ``flow/cts.tcl`` now matches the last part of the name; no partition build has been made with it.
+  ``u_llr_mem`` 1). ``flow/cts.tcl`` now matches the last part of the name; the fifth build is the first made with it.
+- The fifth build's tree inserted 15,675 hold buffers, five times as many as the same tree without the clock levels
+  on the same placement (whose two passes stopped early, RSZ-0064, at -25.3 ps); its routes, repair and sign-off
+  were running or to come at this commit.
+- Two clock pins of the fifth build's tree are over 150 ps at the estimate (256.4 ps), on nets that the SRAM clock
+  chains build after the clock levels.

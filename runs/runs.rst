@@ -233,6 +233,24 @@ routing.
      - 0 at global route (clocks on M5 to M7)
      - 0 (router, after nine passes)
      - 15 trunk, 15 feed, 87 balance and 35 tck buffers, 10,204 hold buffers
+   * - top, fourth build: slew limit on the whole design (``route_ldpc_cluster.rst``)
+     - ``ldpc_cluster``
+     - detailed route in nine passes, final database; sign-off ``timing``, ``function``, ``logic`` in parts
+     - -85.5
+     - -581
+     - +31.6 ps SS, -13.9 ps FF
+     - 0 at global route (clocks on M5 to M7)
+     - 0 (router, after nine passes)
+     - 862 slew repair buffers at the tree, 18,784 repair buffers in all
+   * - top, fourth build repaired on its extracted route and routed again (``route_ldpc_cluster.rst``)
+     - ``ldpc_cluster``
+     - second route in nine passes, final database; sign-off ``timing``, ``function``, ``logic`` in parts
+     - -112.9
+     - -3,591
+     - +37.0 ps SS, -1.0 ps FF
+     - 0 at global route
+     - 23 (router, after nine passes)
+     - 2,587 cells added by the repair, 166 of them hold buffers on wire load timing
 
 Other records: ``model_cycles.rst`` (cycle model by cause), ``verification.rst`` (testbench, coverage and mutants),
 ``own_checks.rst`` (the project's own checks), ``power_grid.rst`` (grids against the IR targets),

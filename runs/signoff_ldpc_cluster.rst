@@ -217,3 +217,34 @@ with an ``--out`` of its own.
   and GCUT.AUX.1 at cell abutments; the judged run of the third build names neither.
 - ``routing`` was started alone and stopped unfinished, to free memory for the fourth build's detailed route;
   ``placement``, ``macros``, ``grid``, ``power`` and ``ir`` were not run on this build.
+
+Fourth build of the top
+-----------------------
+
+The fourth build (``route_ldpc_cluster.rst``, "Fourth build") was judged in the same parts from its own checkout:
+``--only timing,crossings -j 4 --out build/signoff/top4_timing`` (30 min) and ``--only function,logic -j 3 --out
+build/signoff/top4_funclogic`` side by side. The layout checks were not run on it.
+
+- Function and logic: all ten checks pass.
+- ``slack``: setup -85.5 ps at SS in ``func``, ``capture`` and ``bist`` (26 endpoints, TNS -0.58 ns), on the scan hop
+  from ``u_core1/scan_out[0]`` into ``scan_lockup_0_core2``, then the staging read multiplexer (-63.6 ps); hold -13.9
+  ps at FF in every mode (106 endpoints in ``func``, TNS -0.36 ns, ``u_dispatch/buffer[461]`` into
+  ``u_dispatch/llr_data[157]``). Those modes' SDCs now set the scan hop false (``route_ldpc_cluster.rst``).
+- ``clocks``: the tree and clock slew pass (32.5 ps at TT); one port register of 342 lies over 50 ps from the mean,
+  ``u_egress/hd_data_q[92]`` again, at 89.5 ps at SS, 78.1 ps at TT and 70.5 ps at FF.
+- ``electrical``: 29 pins over the slew limit at SS (third build 58), worst ``u_staging/_6481_/A2`` at 0.403 ns, in
+  the staging read multiplexer; none at TT or FF.
+- ``crossings``, ``parasitics``, ``corners``, ``sdc``, ``constrained`` and ``exceptions`` pass.
+
+The fourth build after its repair and second route (``route_ldpc_cluster.rst``, "Fourth build repaired") was judged in
+the same two parts (``--out build/signoff/top5_timing`` and ``top5_funclogic``, 31 min), with this commit's ``func``,
+``capture`` and ``bist`` SDCs:
+
+- Function and logic: all ten checks pass.
+- ``slack``: setup -112.9 ps at SS in ``func``, ``capture`` and ``bist`` (79 endpoints, TNS -3.59 ns), on
+  ``s_axis_tvalid`` into ``u_ingress/port_taken`` through the repair's hold buffers; hold -1.0 ps at FF in every mode
+  on one endpoint (``u_ingress/stage_data[206]`` into the scan input of ``u_egress/hd_valid_q[2]``). The scan hop into
+  the lockup latch is no longer timed in those modes.
+- ``clocks``: ``u_egress/hd_data_q[92]`` again, 88.4 ps from the mean at SS, 77.0 ps at TT and 69.5 ps at FF.
+- ``electrical``: 38 pins over the slew limit at SS (worst ``u_staging/_6425_/A2``, 0.360 ns), none at TT or FF.
+- ``crossings``, ``parasitics``, ``corners``, ``sdc``, ``constrained`` and ``exceptions`` pass.

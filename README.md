@@ -13,39 +13,43 @@ The design is specified in `doc/spec.rst` and `doc/interface.rst`; `doc/design_r
 ## Status
 
 The RTL of both levels is complete and passes its testbench. Both levels have been taken to a final database and GDS.
-The partition's sign-off figures below come from its fourth build, made by the flow of commits `f477c4d` and
-`0178be3` (FIFO macros two by two, balanced gated branches, SRAM clock chains, repair on the extracted first route,
-then a second route on the first route's guides): setup -37.3 ps at SS and hold -2.0 ps at FF (9 endpoints), with
-`clocks` passing (`runs/signoff_ldpc_core.rst`). The top's third build, made by the flow of commit `216ec3a` on the
-partition's fourth build and its routed views, was routed in nine passes with no violation left; at sign-off it reads
-setup -70.2 ps at SS (67 endpoints in the staging read multiplexer) and hold -9.8 ps at FF (14 endpoints), with hold
-passing at SS and TT (`runs/route_ldpc_cluster.rst`, "Third build"). Neither level is closed, so the design is **not
-signed off**.
+Neither level is closed, so the design is **not signed off**.
 
-The partition's fourth full sign-off run (verdict FAIL on the `clocks` pending row alone, whose checks all pass; the
-row is removed, so the same run reads OPEN with 20 checks passed) passes every logic, function, grid, power,
-constraint, macro and clock check, and leaves routing (60 rule markers, 11 shorts), drc (2 markers), lvs (5 shorts),
-slack (setup -37.3 ps, hold -2.0 ps), electrical (52 slew pins, 45 of them on the position clocks' tree buffers) and
-ir (0.59%) open in `signoff/pending`. It ran in a second checkout, so its `lock` was compared in a run of its own,
-and it wrote `runs/signoff.csv`. The top does not fit a whole run in the machine's 47 GB, so its checks run in parts
-(`runs/signoff_ldpc_cluster.rst`). On the top's third build every function, logic and crossing check passes, as do
-corners, parasitics, sdc, constrained, exceptions and lvs; slack, clocks (one port register of 342 at 80.1 ps from
-the mean), electrical (58 slew pins at SS) and drc (2 M4 spacing markers, on a fifth of the die's windows) are open.
-Its routing check was stopped unfinished; placement, macros, grid, power and ir were judged only on the first build
-(ir 0.78% VDD, 0.79% VSS).
+The partition's sign-off figures come from its fourth build, made by the flow of commits `f477c4d` and `0178be3`:
+setup -37.3 ps at SS and hold -2.0 ps at FF (9 endpoints), with `clocks` passing (`runs/signoff_ldpc_core.rst`). Its
+full sign-off run (verdict FAIL on the `clocks` pending row alone, which is removed, so the same run reads OPEN with 20
+checks passed) passes every logic, function, grid, power, constraint, macro and clock check, and leaves routing (60 rule
+markers, 11 shorts), drc (2 markers), lvs (5 shorts), slack, electrical (52 slew pins, 45 of them on the position
+clocks' tree buffers) and ir (0.59% at the FIFO register files) open in `signoff/pending`. It ran in a second checkout,
+so its `lock` was compared in a run of its own, and it wrote `runs/signoff.csv`.
 
-The flow of this commit adds, since the partition's fourth build: the delay-buffer bypass for module-prefixed names, the
-top's tree balanced against the partitions' port-register latency (written beside the partition's views), the tck tree
-padded to clk's for shift, macro order read from trailing indices, the top laid out with the routed partition's
-abstract, the partitions' clock pins fed early through repeaters of their own and one padding trunk for the top's
-register groups, a tie cell for each tie load, two hold-repair passes at the tree, clock nets on M5 to M7 at the top,
-and the cells' slew limit on the whole top design in its flow SDC (since the third build). The top's `func`, `capture`
-and `bist` constraints declare paths through the partitions' `scan_in` pins false, and the flow SDC bounds the other
-shift-only paths (`scan_in` into the TAP, the partitions' `scan_out`) by half the shift period, with the structural
-facts behind both checked by `scripts/check_floorplan.tcl`. The top's third build was made by the flow of `216ec3a`
-(this flow without the design-wide slew limit) in a checkout of its own on the second build's placement, which
-predates those bounds. The partition has not been built again with this
-flow.
+The partition's fifth build, with the flow of commit `02862a4`, was under way at this commit
+(`runs/route_ldpc_core.rst`, "Fifth build"): wider straps over the FIFO register files (a grid-only solve reads 1.7 mV
+there against the fourth build's 4.1 mV), a buffer level under overloaded clock nets (worst clock pin 256.4 ps at the
+tree's estimate, against 307 ps), and clock trunks without the tree's spacing rule on M4 to M6 in global routing,
+which took the global route before repair from -631.2 to -64.5 ps of setup on its tree. Its tree reads setup -6.5 ps
+and hold +18.6 / +8.8 ps after repair, with 15,675 hold buffers; its global route, with no overflow, reads setup
+-93.4 ps and hold +4.8 / -40.6 ps before repair (fourth build -556.0 and -467.7 / -443.4 ps).
+
+The top does not fit a whole sign-off run in the machine's 47 GB, so its checks run in parts
+(`runs/signoff_ldpc_cluster.rst`). Its fourth build (commit `53913de`'s flow with the cells' slew limit on the whole
+design, on the partition's fourth build) was routed in nine passes with no violation and read setup -85.5 ps at SS, on
+a scan hop into a lockup latch that `func`, `capture` and `bist` now set false, then -63.6 ps in the staging read
+multiplexer, and hold -13.9 ps at FF. Repaired on its extracted route and routed again, it reads hold -1.0 ps at FF
+(one endpoint) but setup -112.9 ps at SS on input port paths, through hold buffers that the repair inserted while it
+timed the nets it changed on wire load models without wire; the repair now times them on its incremental global route
+(`runs/route_ldpc_cluster.rst`, "Fourth build repaired"). On both, every function, logic, crossing, corner, parasitic
+and constraint check passes; clocks (one port register at 88.4 ps from the mean) and electrical (29 and 38 slew pins)
+are open. `lvs` passed on the second and third builds; drc ran on a fifth of the third build's windows and found 2
+M4.S.2 markers, which are the partition's own marker at (197.2, 85.5) um in `u_core1`; the routing check has not
+finished on any build. Placement, macros, grid, power and ir were judged only on the first build (ir 0.78% VDD, 0.79%
+VSS).
+
+The top's `func`, `capture` and `bist` constraints declare paths through the partitions' `scan_in` and `scan_out`
+pins false, and the flow SDC bounds the shift-only paths (`scan_in` into the TAP, the partitions' `scan_in` and
+`scan_out`) by half the shift period, with the structural facts behind both checked by
+`scripts/check_floorplan.tcl`. The top's fourth build was made in a checkout of its own on the second build's
+placement, which predates those bounds.
 
 ### RTL freeze
 
@@ -56,20 +60,20 @@ failing test, given in its commit message. Coverage (99.8% of lines and branches
 
 ![partition, repaired and routed a second time](runs/ldpc_core_route.png)
 
-![top, third build, routed in nine passes with no violation](runs/ldpc_cluster_route.png)
+![top, fourth build, repaired on its extracted route and routed again](runs/ldpc_cluster_route.png)
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | BG1 iteration at Zc = 384, 32 lanes | at most 4,300 cycles | 4,067 (bench), 3,944 (model and core bench) | `runs/verification.rst`, `runs/model_cycles.rst` |
 | Full memory test | at most 25,000 cycles | 20,320 | `runs/verification.rst` |
-| Setup at SS, 1.0 GHz, `func` | slack at least 0 | partition -37.3 ps at sign-off, fourth build (158 endpoints, FIFO SRAM read data into `u_syndrome`); top -70.2 ps at sign-off, third build (67 endpoints, `u_staging` read multiplexer; second build -39.4 ps); flat timing -156.6 ps on the third build (`u_dispatch` into `u_core0`, through an input wire of the partition that its view does not model) | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
-| Hold at SS and FF, every mode | slack at least 0 | partition +3.6 ps (SS), -2.0 ps (FF, 9 endpoints) at sign-off, fourth build (third build -135.4 / -165.0 ps); top passes at SS and TT, -9.8 ps at FF (14 endpoints) at sign-off, third build (second build -63.6 / -91.7 ps); flat timing +25.2 / -9.8 ps on the third build | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
-| `shift`, `capture`, `bist` closed | slack at least 0 | partition at sign-off, fourth build: `shift` setup +7,628.2 ps, hold as `func`; `capture` and `bist` as `func`; top at sign-off, third build: `shift` setup +100.5 ps (flow report), hold as `func` | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
+| Setup at SS, 1.0 GHz, `func` | slack at least 0 | partition -37.3 ps at sign-off, fourth build (158 endpoints, FIFO SRAM read data into `u_syndrome`); top at sign-off, fourth build: -63.6 ps in the `u_staging` read multiplexer once the scan hop into a lockup latch is set false (-85.5 ps with it), and -112.9 ps on input port paths after its repair and second route; flat timing of the fourth build -86.1 ps (the scan hop) and -188.1 ps after the repair | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
+| Hold at SS and FF, every mode | slack at least 0 | partition +3.6 ps (SS), -2.0 ps (FF, 9 endpoints) at sign-off, fourth build; top passes at SS and TT, -13.9 ps at FF (106 endpoints) on the fourth build and -1.0 ps at FF (1 endpoint) after its repair and second route, at sign-off; flat timing +25.2 / -2.0 ps after the repair | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
+| `shift`, `capture`, `bist` closed | slack at least 0 | partition at sign-off, fourth build: `shift` setup +7,628.2 ps, hold as `func`; `capture` and `bist` as `func`; top at sign-off, fourth build after repair: `shift` setup +57.8 ps (flow report), hold as `func`; `capture` and `bist` as `func` | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
 | Partition | square, 54% utilization | 321.84 um square, 53.7% placed, 57.6% at sign-off (fourth build) | `runs/route_ldpc_core.rst` |
 | Block outline | 1.4:1, channels at most 12 um | 943.92 x 673.92 um (1.401), 10 um channels | `runs/route_ldpc_cluster.rst` |
-| Cells | 27,000 per core, 12,000 top (estimates) | 64,572 and 34,660 at synthesis; 66,038 placed in the partition; 93,226 (partition, fourth build, after repair and routing) and 52,576 at the top's third build after routing, fill and taps aside | `runs/synthesis.rst`, `runs/route_ldpc_core.rst`, `runs/own_checks.rst` |
+| Cells | 27,000 per core, 12,000 top (estimates) | 64,572 and 34,660 at synthesis; 66,038 placed in the partition; 93,226 (partition, fourth build, after repair and routing) and 56,045 at the top's fourth build after repair and routing, fill and taps aside | `runs/synthesis.rst`, `runs/route_ldpc_core.rst`, `runs/own_checks.rst` |
 | SLVT share | at most 28% | 0% (RVT and LVT only) | `runs/route_ldpc_core.rst` |
-| Scan | 8 chains a level, within 5% | 8 x 1,269 to 1,270 in the partition, 8 x 1,050 to 1,051 top segments; every chain of the partition's fourth build shifts, and every chain of the top's second and third builds shifts with it (6,126 to 6,131 cycles a top chain) | `runs/own_checks.rst` |
+| Scan | 8 chains a level, within 5% | 8 x 1,269 to 1,270 in the partition, 8 x 1,050 to 1,051 top segments; every chain of the partition's fourth build shifts, and every chain of the top's second, third and repaired fourth builds shifts with it (6,126 to 6,131 cycles a top chain) | `runs/own_checks.rst` |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.59% VDD and 0.59% VSS (sign-off, fourth build, workload power, at the FIFO SRAMs at the south edge); in the project check at 1.25 times the larger draw, fourth build, VDD 0.35% / 0.34% and VSS 0.32% / 0.36% (decode / BIST); top 0.78% VDD and 0.79% VSS (sign-off on the first build, workload power, estimate on typical SRAM views), 1.79% VDD and 1.74% VSS in the project check at 1.25 times BIST | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst`, `runs/own_checks.rst` |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | `runs/verification.rst` |
 | Coverage | 90% lines and branches | 99.8% of lines, 99.8% of branches | `runs/verification.rst` |
@@ -77,23 +81,15 @@ failing test, given in its commit message. Coverage (99.8% of lines and branches
 Open items are listed in `signoff/pending` and in the run records. The main ones:
 
 - The partition at sign-off (fourth build): setup -37.3 ps at SS on FIFO SRAM read paths, hold -2.0 ps at FF on 9
-  endpoints, 52 slew pins (45 inputs of the `u_cn_lanes` position clocks' tree buffers, whose leaf split hangs its
-  copies on the net that fed the leaf buffer), IR 0.59% at the FIFO SRAMs at the south edge, 11 routing shorts, 5 lvs
-  shorts and 2 drc markers in `u_llr_mem` near x 197 um, y 85 um, beside an SRAM's corner. A repair on the routed
-  database with an incremental route was tried and stopped (665,048 router violations a fifth of the way into its
-  first pass). Its global route reads far worse timing than its tree (setup -3.4 to -556.0 ps, hold -83.8 to -443.4
-  ps at FF on the fourth build), as the top's did until its clock nets moved to M5 to M7; in the partition, clock
-  nets held to M4 or M5 and above stop the global route at once (GRT-0229).
-- The top's third build: setup -70.2 ps at SS in the staging read multiplexer and on scan hops into the lockup
-  latches, hold -9.8 ps at FF, one port register 80.1 ps from the mean and 58 slew pins; the top has no repair on its
-  extracted route. Its drc finds 2 M4.S.2 markers in the top's shapes over `u_core1`; its routing check has not
-  finished.
-- Flat timing of the third build finds setup -156.6 ps at SS on the dispatch data into the partitions: a top buffer
-  drives 51.5 fF of wire to a partition's input pin, and the cell 3 um inside the pin sees 796.6 ps of slew. The
-  partition's view has no slew limit on its pins and no input-slew dependence, so the top's repair and timing do
-  not see it. The flow SDC of this commit sets the cells' slew limit on the whole design, and a fourth build of the
-  top with it was being routed at this commit (its tree's repair buffered 441 such nets).
-- The partition has not been built with this commit's flow (delay-buffer bypass fix, tie cells, two hold passes).
+  endpoints, 52 slew pins (45 on the position clocks' tree buffers), IR 0.59% at the FIFO register files at the
+  south edge, 11 routing shorts, 5 lvs shorts and 2 drc markers in `u_llr_mem` near x 197 um, y 85 um. The fifth
+  build targets the slew pins, the IR and the global route's clock shift, and was being routed at this commit.
+- The top's repaired fourth build: setup -112.9 ps on input port paths, lengthened by the repair's hold buffers; the
+  repair with global-route estimates is not yet routed. One egress port register 88.4 ps from the mean, 38 slew pins
+  in the staging read multiplexer, 23 router violations after the second route.
+- The top has not been built on the partition's fifth build, and its routing check has not finished on any build.
+- Flat timing counts the input port budget from the flat netlist's mean register arrival, the partitions' included,
+  73 ps later than the top's timing with the partition's views; the input port paths read 188.1 ps short there.
 
 ## Building and testing
 
