@@ -13,8 +13,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $reports/routed.spef
 
 # Nets that the repair adds or changes are timed on the incremental global route. Without an estimate they fell back
-# to wire load models (EST-0027), without wire, and on the top's fourth build the hold repair then inserted 166
-# buffers, read its own result 12 ps worse and left input port paths 115 ps short of setup once routed.
+# to wire load models (EST-0027), without wire, and on the top's fourth build the hold repair then read its own result
+# 14.7 ps worse than it began and left input port paths 115 ps short of setup once routed.
 remove_fillers
 global_route -start_incremental -allow_congestion
 estimate_parasitics -global_routing

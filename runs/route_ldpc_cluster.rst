@@ -378,10 +378,10 @@ drivers lost their parasitics in the repair's SPEF (STA-1652 on over 1,000 nodes
 and the trunk).
 
 Extracted before repair the top read setup -63.6 ps at SS and hold -22.1 ps at FF (TNS -705.9 ps). The repair (176 s)
-buffered 34 nets for slew, inserted 166 hold buffers and resized 21 cells for setup, and read setup +0.3 ps and hold
-+21.9 / -36.8 ps on its own estimate: the hold repair ended 14.7 ps worse than it began. The second detailed route on
-the first route's guides took 6,239 s (24,359, 5,887, 4,481, 350, 92, 26, 22, 23 and 23 violations in passes 0 to 8;
-the first route ended at 0).
+buffered 34 nets for slew, inserted hold buffers (166 by its message, which undercounts; the stage added 2,587 cells in
+all) and resized 21 cells for setup, and read setup +0.3 ps and hold +21.9 / -36.8 ps on its own estimate: the hold
+repair ended 14.7 ps worse than it began. The second detailed route on the first route's guides took 6,239 s (24,359,
+5,887, 4,481, 350, 92, 26, 22, 23 and 23 violations in passes 0 to 8; the first route ended at 0).
 
 .. list-table:: Fourth build of the top after repair and a second route, flow reports of the final stage
    :header-rows: 1
@@ -408,7 +408,7 @@ view, so it kept inserting, and the routed wires then added the delay back on th
 
 ``flow/eco.tcl`` now starts the incremental global route and estimates parasitics from it before the SPEF is read,
 so that changed nets are timed on their global route. On the same routed database the repair stage alone then found
-the same 1,668 hold endpoints, fixed them with 14 buffers and 34 resized cells, and read setup +1.7 ps and hold
+the same 1,668 hold endpoints, fixed them with 34 resized cells and 14 buffers by its message, and read setup +1.7 ps and hold
 +35.9 / -11.4 ps on its estimate, with no wire load fallback. That repair has not been routed; the top's next build
 will be on the partition's fifth build.
 

@@ -657,14 +657,45 @@ placed database (2,696 s):
 The step added 305 buffers on 46 nets in one round (43 over 150 ps and their siblings); afterwards the worst of
 14,444 clock pins reads 256.4 ps, and two are over 150 ps, on nets that the SRAM clock chains built after the step.
 Hold repair inserted 15,675 buffers on this tree, against 3,299 without the step and 2,680 on the fourth build's
-tree; the cause has not been found.
+tree. The area is about the same: the first pass added 1.8% of cell area with 14,245 buffers here and 1.9% with
+1,023 without the step, so the count reflects the cells that the repair chose (many small buffers against fewer
+large ones), not a larger need; why it chose them differently has not been found.
 
 Global route (``make ldpc_core-grt THREADS=8``, 905 s against 3,101 s on the fourth build): no overflow, 1,200,441 um of
 wire, 19.8% of the tracks used (M3 28.3%, M2 22.3%). Before repair it read setup -93.4 ps at SS (TNS -7,328.1 ps)
 and hold +4.8 ps at SS and -40.6 ps at FF (TNS -2,316.1 ps), against -556.0 ps and -467.7 / -443.4 ps on the fourth
 build: the clock wires now land where the tree assumed them. After the stage's setup repair (64 buffers, 571 cells
 resized, 417 of them to LVT): setup -15.8 ps, hold +6.6 / -26.3 ps (the hold repair is left to the extracted route).
-The first detailed route was running at this commit.
+
+First detailed route (``make ldpc_core-drt THREADS=8``, two passes): 36,840 and 8,178 violations, 2,428 s and 25.1 GB
+at peak (fourth build 38,389 and 8,057 in 5,034 s). A first start beside the top's lvs check was stopped by the
+kernel at 40 GB in all. The repair on the extracted route (``make ldpc_core-eco``, 511 s), the first to time the nets
+it changes on the incremental global route, with a 20% slew margin:
+
+.. list-table:: Fifth build, repair on the extracted first route (flow SDC)
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS / TNS at SS
+     - Hold WNS / TNS at SS
+     - Hold WNS / TNS at FF
+   * - extracted, before repair
+     - -23.1 / -78.0
+     - -3.0 / -3.0
+     - -31.3 / -1,271.9
+   * - after repair (its own estimate)
+     - +0.3 / 0
+     - +28.5 / 0
+     - +8.1 / 0
+   * - fourth build, extracted before repair
+     - -65.1
+     - -42.3
+     - -99.6
+
+The repair buffered 135 nets for slew (197 buffers), fixed 1,787 hold endpoints and resized 81 cells for setup (75 to
+LVT). The stage counted 2,507 cells added and 101 resized or moved; by name, 2,308 of the new cells are hold buffers,
+although the hold repair's own message reports 537 (the fourth build's repair added 8,227). The second detailed
+route on the first route's guides was running at this commit.
 
 Open
 ----
@@ -691,7 +722,10 @@ Open
   builds were made (the fourth build's final netlist holds 19: ``u_cn_lanes`` 9, ``u_layer_seq`` 5, ``u_vfifo`` 4,
   ``u_llr_mem`` 1). ``flow/cts.tcl`` now matches the last part of the name; the fifth build is the first made with it.
 - The fifth build's tree inserted 15,675 hold buffers, five times as many as the same tree without the clock levels
-  on the same placement (whose two passes stopped early, RSZ-0064, at -25.3 ps); its routes, repair and sign-off
-  were running or to come at this commit.
+  on the same placement, for about the same area. Its second route, final stage and sign-off were running or to
+  come at this commit.
+- The hold repair's message undercounts the buffers it inserts: 537 reported and 2,308 added on the fifth build (on
+  the top's fourth build 166 reported, 2,587 cells added by the stage). Figures taken from that message elsewhere in
+  these records are likewise low.
 - Two clock pins of the fifth build's tree are over 150 ps at the estimate (256.4 ps), on nets that the SRAM clock
   chains build after the clock levels.

@@ -215,6 +215,15 @@ routing.
      - not applicable
      - 60 rule markers, 11 shorts
      - ``clocks`` passes; 20 checks pass
+   * - fifth build: register file grid, clock levels, trunks on M4 to M6 (``route_ldpc_core.rst``)
+     - ``ldpc_core``
+     - first detailed route in two passes, repair on its extraction (extracted before repair)
+     - -23.1
+     - -78
+     - -3.0 ps SS, -31.3 ps FF
+     - 0 at global route
+     - 8,178 (router, after two passes)
+     - 305 clock level buffers, 15,675 hold buffers at the tree, 2,308 at ``eco``
    * - top, second build (``route_ldpc_cluster.rst``)
      - ``ldpc_cluster``
      - detailed route in nine passes, final database; sign-off ``timing`` in parts
@@ -250,7 +259,7 @@ routing.
      - +37.0 ps SS, -1.0 ps FF
      - 0 at global route
      - 23 (router, after nine passes)
-     - 2,587 cells added by the repair, 166 of them hold buffers on wire load timing
+     - 2,587 cells added by the repair, hold buffers on wire load timing among them
 
 Other records: ``model_cycles.rst`` (cycle model by cause), ``verification.rst`` (testbench, coverage and mutants),
 ``own_checks.rst`` (the project's own checks), ``power_grid.rst`` (grids against the IR targets),

@@ -248,3 +248,7 @@ the same two parts (``--out build/signoff/top5_timing`` and ``top5_funclogic``, 
 - ``clocks``: ``u_egress/hd_data_q[92]`` again, 88.4 ps from the mean at SS, 77.0 ps at TT and 69.5 ps at FF.
 - ``electrical``: 38 pins over the slew limit at SS (worst ``u_staging/_6425_/A2``, 0.360 ns), none at TT or FF.
 - ``crossings``, ``parasitics``, ``corners``, ``sdc``, ``constrained`` and ``exceptions`` pass.
+- ``lvs`` (``--only lvs -j 2 --out build/signoff/top5_lvs``, 1,428 s) fails on one short, VSS to ``net17133`` at
+  ``u_staging/_1070_``, one of the 23 violations that the second route left (M3 spacing to VSS); the second and third
+  builds, routed to no violation, passed. Run beside the partition's first route, it took memory that the route
+  needed (20 GB each), and the route was stopped by the kernel and started again.

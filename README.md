@@ -29,7 +29,9 @@ there against the fourth build's 4.1 mV), a buffer level under overloaded clock 
 tree's estimate, against 307 ps), and clock trunks without the tree's spacing rule on M4 to M6 in global routing,
 which took the global route before repair from -631.2 to -64.5 ps of setup on its tree. Its tree reads setup -6.5 ps
 and hold +18.6 / +8.8 ps after repair, with 15,675 hold buffers; its global route, with no overflow, reads setup
--93.4 ps and hold +4.8 / -40.6 ps before repair (fourth build -556.0 and -467.7 / -443.4 ps).
+-93.4 ps and hold +4.8 / -40.6 ps before repair (fourth build -556.0 and -467.7 / -443.4 ps). Extracted after its
+first detailed route it reads setup -23.1 ps and hold -3.0 / -31.3 ps (fourth build -65.1 and -42.3 / -99.6 ps), and
++0.3 and +28.5 / +8.1 ps on the repair's own estimate; its second route was running at this commit.
 
 The top does not fit a whole sign-off run in the machine's 47 GB, so its checks run in parts
 (`runs/signoff_ldpc_cluster.rst`). Its fourth build (commit `53913de`'s flow with the cells' slew limit on the whole
@@ -40,7 +42,8 @@ multiplexer, and hold -13.9 ps at FF. Repaired on its extracted route and routed
 timed the nets it changed on wire load models without wire; the repair now times them on its incremental global route
 (`runs/route_ldpc_cluster.rst`, "Fourth build repaired"). On both, every function, logic, crossing, corner, parasitic
 and constraint check passes; clocks (one port register at 88.4 ps from the mean) and electrical (29 and 38 slew pins)
-are open. `lvs` passed on the second and third builds; drc ran on a fifth of the third build's windows and found 2
+are open. `lvs` passed on the second and third builds and fails on one short (VSS, a router violation) on the repaired
+fourth build; drc ran on a fifth of the third build's windows and found 2
 M4.S.2 markers, which are the partition's own marker at (197.2, 85.5) um in `u_core1`; the routing check has not
 finished on any build. Placement, macros, grid, power and ir were judged only on the first build (ir 0.78% VDD, 0.79%
 VSS).
@@ -86,7 +89,8 @@ Open items are listed in `signoff/pending` and in the run records. The main ones
   build targets the slew pins, the IR and the global route's clock shift, and was being routed at this commit.
 - The top's repaired fourth build: setup -112.9 ps on input port paths, lengthened by the repair's hold buffers; the
   repair with global-route estimates is not yet routed. One egress port register 88.4 ps from the mean, 38 slew pins
-  in the staging read multiplexer, 23 router violations after the second route.
+  in the staging read multiplexer, 23 router violations after the second route, one of them a short to VSS that
+  fails `lvs`.
 - The top has not been built on the partition's fifth build, and its routing check has not finished on any build.
 - Flat timing counts the input port budget from the flat netlist's mean register arrival, the partitions' included,
   73 ps later than the top's timing with the partition's views; the input port paths read 188.1 ps short there.
