@@ -646,7 +646,7 @@ placed database (2,696 s):
    * - without clock levels
      - -256.3 / -172.2 / -166.3
      - -7.6 / +3.4 / -25.3
-     - 3,299
+     - 17,449
      - 565.9 to 904.9
    * - with clock levels (taken)
      - -237.9 / -151.9 / -154.7
@@ -656,10 +656,9 @@ placed database (2,696 s):
 
 The step added 305 buffers on 46 nets in one round (43 over 150 ps and their siblings); afterwards the worst of
 14,444 clock pins reads 256.4 ps, and two are over 150 ps, on nets that the SRAM clock chains built after the step.
-Hold repair inserted 15,675 buffers on this tree, against 3,299 without the step and 2,680 on the fourth build's
-tree. The area is about the same: the first pass added 1.8% of cell area with 14,245 buffers here and 1.9% with
-1,023 without the step, so the count reflects the cells that the repair chose (many small buffers against fewer
-large ones), not a larger need; why it chose them differently has not been found.
+Hold buffers are counted by name in the databases (``hold*``, all BUFx2): 15,675 on this tree and 17,449 on the tree
+without the step. The hold repair's own messages report 15,675 and 3,299, so they can undercount by a factor of five;
+the fourth build's 2,680 at the tree and 8,227 at its repair were taken from those messages and are likely low.
 
 Global route (``make ldpc_core-grt THREADS=8``, 905 s against 3,101 s on the fourth build): no overflow, 1,200,441 um of
 wire, 19.8% of the tracks used (M3 28.3%, M2 22.3%). Before repair it read setup -93.4 ps at SS (TNS -7,328.1 ps)
@@ -721,11 +720,9 @@ Open
   ``u_dispatch``. Every statement above that the chains are bypassed holds only for the unprefixed ones. Found after the third and fourth
   builds were made (the fourth build's final netlist holds 19: ``u_cn_lanes`` 9, ``u_layer_seq`` 5, ``u_vfifo`` 4,
   ``u_llr_mem`` 1). ``flow/cts.tcl`` now matches the last part of the name; the fifth build is the first made with it.
-- The fifth build's tree inserted 15,675 hold buffers, five times as many as the same tree without the clock levels
-  on the same placement, for about the same area. Its second route, final stage and sign-off were running or to
-  come at this commit.
-- The hold repair's message undercounts the buffers it inserts: 537 reported and 2,308 added on the fifth build (on
-  the top's fourth build 166 reported, 2,587 cells added by the stage). Figures taken from that message elsewhere in
-  these records are likewise low.
+- The fifth build's second route, final stage and sign-off were running or to come at this commit.
+- The hold repair's messages undercount the buffers it inserts (3,299 reported against 17,449 in the database on one
+  tree, 537 against 2,308 at the fifth build's repair; 166 reported on the top's fourth build, whose repair added
+  2,587 cells). Hold buffer counts taken from those messages in earlier records are likely low.
 - Two clock pins of the fifth build's tree are over 150 ps at the estimate (256.4 ps), on nets that the SRAM clock
   chains build after the clock levels.

@@ -26,12 +26,12 @@ so its `lock` was compared in a run of its own, and it wrote `runs/signoff.csv`.
 The partition's fifth build, with the flow of commit `02862a4`, was under way at this commit
 (`runs/route_ldpc_core.rst`, "Fifth build"): wider straps over the FIFO register files (a grid-only solve reads 1.7 mV
 there against the fourth build's 4.1 mV), a buffer level under overloaded clock nets (worst clock pin 256.4 ps at the
-tree's estimate, against 307 ps), and clock trunks without the tree's spacing rule on M4 to M6 in global routing,
-which took the global route before repair from -631.2 to -64.5 ps of setup on its tree. Its tree reads setup -6.5 ps
-and hold +18.6 / +8.8 ps after repair, with 15,675 hold buffers; its global route, with no overflow, reads setup
--93.4 ps and hold +4.8 / -40.6 ps before repair (fourth build -556.0 and -467.7 / -443.4 ps). Extracted after its
-first detailed route it reads setup -23.1 ps and hold -3.0 / -31.3 ps (fourth build -65.1 and -42.3 / -99.6 ps), and
-+0.3 and +28.5 / +8.1 ps on the repair's own estimate; its second route was running at this commit.
+tree's estimate, against 307 ps), and clock trunks without the tree's spacing rule on M4 to M6 in global routing, which
+took the global route before repair from -631.2 to -64.5 ps of setup on its tree. Its tree reads setup -6.5 ps and hold
++18.6 / +8.8 ps after repair, with 15,675 hold buffers (17,449 without the clock levels); its global route, with no
+overflow, reads setup -93.4 ps and hold +4.8 / -40.6 ps before repair (fourth build -556.0 and -467.7 / -443.4 ps).
+Extracted after its first detailed route it reads setup -23.1 ps and hold -3.0 / -31.3 ps (fourth build -65.1 and -42.3
+/ -99.6 ps), and +0.3 and +28.5 / +8.1 ps on the repair's own estimate; its second route was running at this commit.
 
 The top does not fit a whole sign-off run in the machine's 47 GB, so its checks run in parts
 (`runs/signoff_ldpc_cluster.rst`). Its fourth build (commit `53913de`'s flow with the cells' slew limit on the whole
