@@ -693,8 +693,35 @@ it changes on the incremental global route, with a 20% slew margin:
 
 The repair buffered 135 nets for slew (197 buffers), fixed 1,787 hold endpoints and resized 81 cells for setup (75 to
 LVT). The stage counted 2,507 cells added and 101 resized or moved; by name, 2,308 of the new cells are hold buffers,
-although the hold repair's own message reports 537 (the fourth build's repair added 8,227). The second detailed
-route on the first route's guides was running at this commit.
+although the hold repair's own message reports 537 (the fourth build's repair added 8,227).
+
+Second detailed route on the first route's guides (``make ldpc_core-edrt THREADS=8``, nine passes, 4,216 s, 25.5 GB
+at peak): 38,904, 8,480, 6,628, 363, 54, 30, 29, 29 and 15 violations, all 15 of them metal spacing (the fourth build
+ended at 62 after six passes). The final stage (129 s) placed 211,059 fill cells.
+
+.. list-table:: Fifth build, final database (each mode's SDC, extracted)
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS / TNS at SS
+     - Setup WNS at FF
+     - Hold WNS at SS
+     - Hold WNS at FF
+   * - ``func``, ``capture``
+     - -5.1 / -6.8
+     - +276.6
+     - +28.5
+     - +8.8
+   * - ``shift``
+     - +7,649.8 / 0
+     - +7,800.2
+     - +33.8
+     - +9.6
+
+The flow SDC reads the same (-5.1 ps, +28.5 / +8.8 ps); the fourth build read -37.3 ps and +20.0 / -2.0 ps. The worst
+setup path runs from ``u_layer_seq/update_pos[1]`` into the enable of the clock gate of ``u_cn_lanes`` position 6
+(-5.1 ps), the next into ``u_cn_lanes/check_old[0][11]`` (-1.7 ps). Register clock latency at SS runs from 549.0 to
+879.6 ps. The ``bist`` report of the final stage, the GDS, the views and the sign-off run were running at this commit.
 
 Open
 ----
@@ -720,7 +747,8 @@ Open
   ``u_dispatch``. Every statement above that the chains are bypassed holds only for the unprefixed ones. Found after the third and fourth
   builds were made (the fourth build's final netlist holds 19: ``u_cn_lanes`` 9, ``u_layer_seq`` 5, ``u_vfifo`` 4,
   ``u_llr_mem`` 1). ``flow/cts.tcl`` now matches the last part of the name; the fifth build is the first made with it.
-- The fifth build's second route, final stage and sign-off were running or to come at this commit.
+- The fifth build: setup -5.1 ps at SS on the flow's final report (two endpoints), 15 router violations after nine
+  passes of the second route; its sign-off run was running at this commit.
 - The hold repair's messages undercount the buffers it inserts (3,299 reported against 17,449 in the database on one
   tree, 537 against 2,308 at the fifth build's repair; 166 reported on the top's fourth build, whose repair added
   2,587 cells). Hold buffer counts taken from those messages in earlier records are likely low.

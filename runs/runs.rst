@@ -224,6 +224,15 @@ routing.
      - 0 at global route
      - 8,178 (router, after two passes)
      - 305 clock level buffers, 15,675 hold buffers at the tree, 2,308 at ``eco``
+   * - fifth build, second route on the first route's guides, final database (``route_ldpc_core.rst``)
+     - ``ldpc_core``
+     - second detailed route in nine passes, final database (``func``, extracted)
+     - -5.1
+     - -7
+     - +28.5 ps SS, +8.8 ps FF
+     - not reported by the repair's incremental global route
+     - 15 (router, after nine passes)
+     - 211,059 fill cells; 57% utilization
    * - top, second build (``route_ldpc_cluster.rst``)
      - ``ldpc_cluster``
      - detailed route in nine passes, final database; sign-off ``timing`` in parts

@@ -23,15 +23,14 @@ markers, 11 shorts), drc (2 markers), lvs (5 shorts), slack, electrical (52 slew
 clocks' tree buffers) and ir (0.59% at the FIFO register files) open in `signoff/pending`. It ran in a second checkout,
 so its `lock` was compared in a run of its own, and it wrote `runs/signoff.csv`.
 
-The partition's fifth build, with the flow of commit `02862a4`, was under way at this commit
-(`runs/route_ldpc_core.rst`, "Fifth build"): wider straps over the FIFO register files (a grid-only solve reads 1.7 mV
-there against the fourth build's 4.1 mV), a buffer level under overloaded clock nets (worst clock pin 256.4 ps at the
-tree's estimate, against 307 ps), and clock trunks without the tree's spacing rule on M4 to M6 in global routing, which
-took the global route before repair from -631.2 to -64.5 ps of setup on its tree. Its tree reads setup -6.5 ps and hold
-+18.6 / +8.8 ps after repair, with 15,675 hold buffers (17,449 without the clock levels); its global route, with no
-overflow, reads setup -93.4 ps and hold +4.8 / -40.6 ps before repair (fourth build -556.0 and -467.7 / -443.4 ps).
-Extracted after its first detailed route it reads setup -23.1 ps and hold -3.0 / -31.3 ps (fourth build -65.1 and -42.3
-/ -99.6 ps), and +0.3 and +28.5 / +8.1 ps on the repair's own estimate; its second route was running at this commit.
+The partition's fifth build, with the flow of commit `02862a4` (`runs/route_ldpc_core.rst`, "Fifth build"), reaches
+setup -5.1 ps at SS (two endpoints) and hold +28.5 / +8.8 ps in `func` on its final database, flow reports with
+extracted parasitics (fourth build -37.3 ps and +20.0 / -2.0 ps), with 15 router violations left after nine passes
+of its second route. It takes wider straps over the FIFO register files (a grid-only solve reads 1.7 mV there against
+the fourth build's 4.1 mV), a buffer level under overloaded clock nets (worst clock pin 256.4 ps at the tree's
+estimate, against 307 ps), and clock trunks without the tree's spacing rule on M4 to M6 in global routing, which took
+the global route before repair from -556.0 to -93.4 ps of setup against the fourth build. Its sign-off run was under
+way at this commit.
 
 The top does not fit a whole sign-off run in the machine's 47 GB, so its checks run in parts
 (`runs/signoff_ldpc_cluster.rst`). Its fourth build (commit `53913de`'s flow with the cells' slew limit on the whole
@@ -61,7 +60,7 @@ check that reads the RTL (design, bench, coverage, mutants, gatesim, equiv, rtl,
 either level has called for an RTL change. A later change to `rtl/` needs a reason from a report, a review or a
 failing test, given in its commit message. Coverage (99.8% of lines and branches) runs in CI through `make test`.
 
-![partition, repaired and routed a second time](runs/ldpc_core_route.png)
+![partition, fifth build, repaired and routed a second time](runs/ldpc_core_route.png)
 
 ![top, fourth build, repaired on its extracted route and routed again](runs/ldpc_cluster_route.png)
 
@@ -69,8 +68,8 @@ failing test, given in its commit message. Coverage (99.8% of lines and branches
 | --- | --- | --- | --- |
 | BG1 iteration at Zc = 384, 32 lanes | at most 4,300 cycles | 4,067 (bench), 3,944 (model and core bench) | `runs/verification.rst`, `runs/model_cycles.rst` |
 | Full memory test | at most 25,000 cycles | 20,320 | `runs/verification.rst` |
-| Setup at SS, 1.0 GHz, `func` | slack at least 0 | partition -37.3 ps at sign-off, fourth build (158 endpoints, FIFO SRAM read data into `u_syndrome`); top at sign-off, fourth build: -63.6 ps in the `u_staging` read multiplexer once the scan hop into a lockup latch is set false (-85.5 ps with it), and -112.9 ps on input port paths after its repair and second route; flat timing of the fourth build -86.1 ps (the scan hop) and -188.1 ps after the repair | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
-| Hold at SS and FF, every mode | slack at least 0 | partition +3.6 ps (SS), -2.0 ps (FF, 9 endpoints) at sign-off, fourth build; top passes at SS and TT, -13.9 ps at FF (106 endpoints) on the fourth build and -1.0 ps at FF (1 endpoint) after its repair and second route, at sign-off; flat timing +25.2 / -2.0 ps after the repair | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
+| Setup at SS, 1.0 GHz, `func` | slack at least 0 | partition -37.3 ps at sign-off, fourth build (158 endpoints, FIFO SRAM read data into `u_syndrome`), and -5.1 ps on the fifth build's final flow report (2 endpoints, not yet at sign-off); top at sign-off, fourth build: -63.6 ps in the `u_staging` read multiplexer once the scan hop into a lockup latch is set false (-85.5 ps with it), and -112.9 ps on input port paths after its repair and second route; flat timing of the fourth build -86.1 ps (the scan hop) and -188.1 ps after the repair | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
+| Hold at SS and FF, every mode | slack at least 0 | partition +3.6 ps (SS), -2.0 ps (FF, 9 endpoints) at sign-off, fourth build, and +28.5 / +8.8 ps on the fifth build's final flow report; top passes at SS and TT, -13.9 ps at FF (106 endpoints) on the fourth build and -1.0 ps at FF (1 endpoint) after its repair and second route, at sign-off; flat timing +25.2 / -2.0 ps after the repair | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
 | `shift`, `capture`, `bist` closed | slack at least 0 | partition at sign-off, fourth build: `shift` setup +7,628.2 ps, hold as `func`; `capture` and `bist` as `func`; top at sign-off, fourth build after repair: `shift` setup +57.8 ps (flow report), hold as `func`; `capture` and `bist` as `func` | `runs/route_ldpc_core.rst`, `runs/route_ldpc_cluster.rst` |
 | Partition | square, 54% utilization | 321.84 um square, 53.7% placed, 57.6% at sign-off (fourth build) | `runs/route_ldpc_core.rst` |
 | Block outline | 1.4:1, channels at most 12 um | 943.92 x 673.92 um (1.401), 10 um channels | `runs/route_ldpc_cluster.rst` |
@@ -86,7 +85,8 @@ Open items are listed in `signoff/pending` and in the run records. The main ones
 - The partition at sign-off (fourth build): setup -37.3 ps at SS on FIFO SRAM read paths, hold -2.0 ps at FF on 9
   endpoints, 52 slew pins (45 on the position clocks' tree buffers), IR 0.59% at the FIFO register files at the
   south edge, 11 routing shorts, 5 lvs shorts and 2 drc markers in `u_llr_mem` near x 197 um, y 85 um. The fifth
-  build targets the slew pins, the IR and the global route's clock shift, and was being routed at this commit.
+  build, aimed at the slew pins, the IR and the global route's clock shift, reads -5.1 ps of setup on its final
+  database and was being judged at this commit.
 - The top's repaired fourth build: setup -112.9 ps on input port paths, lengthened by the repair's hold buffers; the
   repair with global-route estimates is not yet routed. One egress port register 88.4 ps from the mean, 38 slew pins
   in the staging read multiplexer, 23 router violations after the second route, one of them a short to VSS that
