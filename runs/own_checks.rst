@@ -133,6 +133,10 @@ in ``func`` and ``shift`` on the fourth build with the top's second build.
        after the factor of 1.25; VDD 0.353% (decode) and 0.340% (BIST), VSS 0.317% (decode) and 0.360% (BIST), against
        0.5%. The worst points moved to the balance buffers of the tree stage (``clock_pad_273`` at (262.3, 167.1) um)
        and a placement buffer at (242.2, 193.9) um
+   * - the partition's fifth build (``route_ldpc_core.rst``, "Fifth build")
+     - ``check_floorplan.tcl STAGE=final`` 17 of 17 (89,452 cells, SLVT 0%, utilization 53.7%, 8 chains of 1,269 to
+       1,270, 93,302 routed nets up to M6); ``scan_shift.sh`` pass (1,334 shift cycles, every chain with its netlist's
+       length and polarity). ``ir_check.sh`` and flat timing were not run on this build
    * - the top's second build on the partition's fourth build (``route_ldpc_cluster.rst``, "Second build")
      - ``check_floorplan.tcl STAGE=final`` 30 of 30 (60,459 cells, SLVT 0%, aspect 1.401, M7 highest signal layer, 8
        chains of 1,050 to 1,051 top flops, 33 crossings through lockup latches, 4 of 4 partitions on ``scan_en``);
