@@ -198,6 +198,10 @@ ECO_END_ITERATION ?= 8
 # nets that the repair touched routed again; egrt routes the repaired database globally from the start.
 ECO_GUIDES ?= eco
 route_stage = $(if $(filter $(1),$(ECO_LEVELS)),edrt,drt)
+# Router markers after routing (flow/reroute.tcl): each marker's window is widened by REROUTE_BLOAT track pitches
+# and obstructed while its nets are routed again, in at most REROUTE_END_ITERATION passes.
+REROUTE_BLOAT ?= 2
+REROUTE_END_ITERATION ?= 16
 # Threshold swaps after routing (flow/fix.tcl): targets and the hold floor of the setup pass, in ps
 FIX_SETUP_TARGET ?= 3
 FIX_HOLD_TARGET ?= 2
@@ -290,17 +294,30 @@ build/$(1)/edrt/$(1).odb: build/$(1)/edrt/inputs.sha256
 	$$(call run,$(1),$$(call backend_env,$(1)) DRT_END_ITERATION="$(ECO_END_ITERATION)" \
 	  INPUT=build/$(1)/$(ECO_GUIDES)/$(1).odb OUTPUT=$$@ REPORT_DIR=$$(@D) $(openroad) flow/detail_route.tcl)
 
+# Router markers that the last route left: their nets are routed again around an obstruction over each marker
+# (flow/reroute.tcl); without markers the routed database goes on unchanged.
+build/$(1)/$(call route_stage,$(1))/drc.rpt: build/$(1)/$(call route_stage,$(1))/$(1).odb
+
+build/$(1)/reroute/inputs.sha256: build/$(1)/$(call route_stage,$(1))/$(1).odb build/$(1)/$(call route_stage,$(1))/drc.rpt \
+  flow/reroute.tcl flow/setup.tcl FORCE
+	$$(call stamp,$$(call openroad_settings,$(1)) $($(1)_top_layer) $(REROUTE_BLOAT) $(REROUTE_END_ITERATION))
+
+build/$(1)/reroute/$(1).odb: build/$(1)/reroute/inputs.sha256
+	$$(call run,$(1),$$(call backend_env,$(1)) REROUTE_BLOAT=$(REROUTE_BLOAT) REROUTE_END_ITERATION=$(REROUTE_END_ITERATION) \
+	  ROUTE_REPORT=build/$(1)/$(call route_stage,$(1))/drc.rpt INPUT=build/$(1)/$(call route_stage,$(1))/$(1).odb \
+	  OUTPUT=$$@ REPORT_DIR=$$(@D) $(openroad) flow/reroute.tcl)
+
 # Threshold swaps on the routed database for the last setup and hold misses; no route changes
-build/$(1)/fix/inputs.sha256: build/$(1)/$(call route_stage,$(1))/$(1).odb flow/fix.tcl flow/extract.tcl $(backend_scripts) $$($(1)_sdc) \
+build/$(1)/fix/inputs.sha256: build/$(1)/reroute/$(1).odb flow/fix.tcl flow/extract.tcl $(backend_scripts) $$($(1)_sdc) \
   $$($(1)_constraints) $($(1)_route_libs) $($(1)_route_libs_fast) FORCE
 	$$(call stamp,$$(call openroad_settings,$(1)) $(FIX_SETUP_TARGET) $(FIX_HOLD_TARGET) $(FIX_HOLD_FLOOR) $(FIX_ROUNDS))
 
 build/$(1)/fix/$(1).odb: build/$(1)/fix/inputs.sha256
-	@$$(call backend_env,$(1)) INPUT=build/$(1)/$(call route_stage,$(1))/$(1).odb SPEF=$$(@D)/routed.spef \
+	@$$(call backend_env,$(1)) INPUT=build/$(1)/reroute/$(1).odb SPEF=$$(@D)/routed.spef \
 	  $(openroad) flow/extract.tcl > $$(@D)/extract.log 2>&1 || { tail -n 30 $$(@D)/extract.log; exit 1; }
 	$$(call run,$(1),$$(call backend_env,$(1)) FIX_SETUP_TARGET=$(FIX_SETUP_TARGET) FIX_HOLD_TARGET=$(FIX_HOLD_TARGET) \
 	  FIX_HOLD_FLOOR=$(FIX_HOLD_FLOOR) FIX_ROUNDS=$(FIX_ROUNDS) SPEF=$$(@D)/routed.spef \
-	  INPUT=build/$(1)/$(call route_stage,$(1))/$(1).odb OUTPUT=$$@ REPORT_DIR=$$(@D) $(openroad) flow/fix.tcl)
+	  INPUT=build/$(1)/reroute/$(1).odb OUTPUT=$$@ REPORT_DIR=$$(@D) $(openroad) flow/fix.tcl)
 
 # Final database, netlists, parasitics and one timing report a mode
 build/$(1)/final/inputs.sha256: build/$(1)/fix/$(1).odb flow/final.tcl flow/final_report.tcl $(backend_scripts) \
@@ -326,7 +343,7 @@ build/$(1)/final/$(1).gds: build/$(1)/final/$(1).odb $$($(1)_block_gds)
 	@mv $$(@D)/$(1).new.gds $$@
 	@echo "gds $(1) done"
 
-$(foreach stage,$(BACKEND_STAGES) fix,$(1)-$(stage)): $(1)-%: build/$(1)/%/$(1).odb
+$(foreach stage,$(BACKEND_STAGES) reroute fix,$(1)-$(stage)): $(1)-%: build/$(1)/%/$(1).odb
 $(1)-final: build/$(1)/final/$(1).gds
 endef
 
@@ -414,7 +431,7 @@ help:
 	@echo "                            LEVEL: $(LEVELS)"
 	@echo "                            STAGE: $(STAGES) $(BACKEND_STAGES)"
 	@echo "make ldpc_core-views        abstract LEF and SS, TT and FF timing models of the placed partition"
-	@echo "make LEVEL-cts              clock tree and timing repair (also grt, drt, eco, egrt, edrt, fix)"
+	@echo "make LEVEL-cts              clock tree and timing repair (also grt, drt, eco, egrt, edrt, reroute, fix)"
 	@echo "make LEVEL-final            final database, DEF, netlists, SPEF, SDC per mode, timing reports and GDS"
 	@echo "make final                  both levels to GDS"
 	@echo "make ldpc_core-final_views  abstract LEF, SS, TT and FF timing models and clock latencies of the routed partition"
@@ -433,7 +450,7 @@ clean:
 FORCE:
 
 .PHONY: help clean synth place FORCE ldpc_core-views $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(level)-$(stage)))
-.PHONY: final handoff ldpc_core-final_views ldpc_core-cts_views $(foreach level,$(LEVELS),$(foreach stage,$(BACKEND_STAGES) fix final,$(level)-$(stage)))
+.PHONY: final handoff ldpc_core-final_views ldpc_core-cts_views $(foreach level,$(LEVELS),$(foreach stage,$(BACKEND_STAGES) reroute fix final,$(level)-$(stage)))
 .DELETE_ON_ERROR:
 
 # CHECKS
