@@ -38,6 +38,9 @@ ldpc_cluster_sdc ?= constraints/ldpc_cluster/flow.sdc
 ldpc_cluster_constraints := $(wildcard constraints/ldpc_cluster/*.sdc)
 ldpc_cluster_floorplan := flow/floorplan_cluster.tcl
 ldpc_cluster_pdn := flow/pdn_cluster.tcl
+# Settings that only the top's scripts read, in its environment and its stamps
+ldpc_cluster_env = PAIR_CHANNEL=$(PAIR_CHANNEL)
+ldpc_cluster_settings = $(PAIR_CHANNEL)
 
 # SYNTHESIS
 # Every level reads all macro views, since the partition's RTL is parsed at the top even where it stays a black box.
@@ -50,6 +53,9 @@ SYNTH_KEEP_REGISTERS ?= bist_select
 # FLOORPLAN
 CORE_UTILIZATION ?= 0.54
 MACRO_CHANNEL ?= 10.8
+# The top's SRAM pairs face their pin edges across PAIR_CHANNEL. At 10.8 um the staging pair's channel held 5 of the
+# fifth build's 7 router violations and all 21 of the sixth build's, at its north mouth.
+PAIR_CHANNEL ?= 16.2
 MACRO_HALO ?= 1.08
 NARROW_CHANNEL ?= 6
 PARTITION_CHANNEL ?= 10
@@ -82,10 +88,10 @@ openroad_env = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(1) FLOW_VT="$(FLOW_VT)" MAC
   CORE_UTILIZATION=$(CORE_UTILIZATION) MACRO_CHANNEL=$(MACRO_CHANNEL) MACRO_HALO=$(MACRO_HALO) \
   NARROW_CHANNEL=$(NARROW_CHANNEL) PARTITION_CHANNEL=$(PARTITION_CHANNEL) DIE_MARGIN=$(DIE_MARGIN) \
   PLACE_DENSITY=$(PLACE_DENSITY) REPAIR_ITERATIONS=$(REPAIR_ITERATIONS) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
-  BUMP_LIST=build/$(1)/bumps.toml
+  BUMP_LIST=build/$(1)/bumps.toml $($(1)_env)
 
 openroad_settings = $(FLOW_VT) $($(1)_macros) $(CORE_UTILIZATION) $(MACRO_CHANNEL) $(MACRO_HALO) $(NARROW_CHANNEL) \
-  $(PARTITION_CHANNEL) $(DIE_MARGIN) $(PLACE_DENSITY) $(REPAIR_ITERATIONS) $(IMAGE_RESOLUTION)
+  $(PARTITION_CHANNEL) $(DIE_MARGIN) $(PLACE_DENSITY) $(REPAIR_ITERATIONS) $(IMAGE_RESOLUTION) $($(1)_settings)
 
 openroad = openroad -threads $(THREADS) -no_init -exit
 

@@ -60,9 +60,10 @@ set spine_west [expr {$west_x + $side}]
 set spine_east $east_x
 set centre_x [expr {($spine_west + $spine_east) / 2.0}]
 set centre_y [expr {$height / 2.0}]
-set macro_channel $::env(MACRO_CHANNEL)
+set macro_channel $::env(PAIR_CHANNEL)
 
-# Each pair faces its pins across a channel centred on the given axis.
+# Each pair faces its pins across a channel centred on the given axis. A fakeram7_256x256 has 525 pins on that edge
+# (0.144 um apart on M4), so a pair brings over a thousand nets into the channel, most of them out of its mouths.
 proc place_pair {west east axis y} {
   set width [expr {[[$west getMaster] getWidth] / double($::dbu)}]
   set x_west [expr {0.054 * floor(($axis - $::macro_channel / 2.0 - $width) / 0.054)}]

@@ -1,6 +1,9 @@
 # CLOCKS
 create_clock -name clk -period 1000 [get_ports clk]
-create_clock -name tck -period 20000 [get_ports tck]
+# tck takes the shift period, the shorter of the modes' (20 ns elsewhere), so the flow repairs for it. tdo changes on
+# the falling edge and leaves half a period to its 4 ns output budget: on the top's sixth build, made with tck at 20 ns
+# here, the final report of shift missed setup on tdo by 12.4 ps at SS, a path that the repair stages did not see.
+create_clock -name tck -period 10000 [get_ports tck]
 
 # PORTS
 # scan_en and test_mode stay free here, so placement and the tree repair the shift paths for hold as well.
