@@ -212,6 +212,17 @@ in ``func`` and ``shift`` on the fourth build with the top's second build.
        worst crossing into a partition -31.8 ps (``u_dispatch/llr_data[234]`` into ``u_core0/llr_data_q[234]``, seven
        hold buffers inside the partition); hold +28.5 ps at SS and +8.8 ps at FF; ``shift`` setup +97.9 ps, hold
        +26.7 / +9.2 ps; ``boundary`` passes
+   * - the top's sixth build, from synthesis on the partition's fifth build after ``fix``
+       (``route_ldpc_cluster.rst``, "Sixth build")
+     - ``check_floorplan.tcl STAGE=final`` 31 of 31 (58,008 cells, SLVT 0%, aspect 1.401, 8 chains of 1,050 to 1,051
+       top flops, 33 crossings through lockup latches); ``scan_shift.sh --fast-flops`` pass (6,195 shift cycles,
+       every chain with its netlist's length and polarity, every ``scan_out`` low with ``scan_en`` low);
+       ``flat_timing.sh --modes "func shift" --jobs 2 --out build/checks/flat_top6`` passes two sessions of four:
+       ``func`` setup -77.1 ps at SS (TNS -15,185.0 ps) on ``m_axis_tready``, whose flat port budget counts from
+       1,150.4 ps (a partition register's arrival, the mean of all registers), and the worst crossing into a partition
+       -61.6 ps (``u_dispatch/sch_data[18]`` into ``u_core1/sch_data_q[18]``), which the view-based sign-off passes;
+       ``shift`` setup -12.4 ps at SS on ``tdo``, as at sign-off; hold +28.5 / +5.5 ps (``func``), +34.3 / +3.7 ps
+       (``shift``); ``boundary`` passes
 
 On the top's first final database the gate checks of ``check_floorplan.tcl`` and ``scan_shift.sh`` failed on four of
 the eight ``scan_out`` gates: timing repair had swapped the AND2's inputs, so the chain came in on B and ``scan_en``

@@ -485,16 +485,107 @@ hold -7.9 ps at FF, because ``flow/final.tcl`` reads the flow SDC ahead of the S
 runs from 885.3 to 1,146.0 ps, the latest registers again being egress port registers (``u_egress/hd_data_q[80]``).
 The final netlist holds 12,407 hold buffers by name (fourth build after repair 12,919).
 
+Sixth build: from synthesis on the partition's fifth build
+----------------------------------------------------------
+
+The sixth build was made from synthesis in a checkout of commit ``6c1cefc`` (both levels repaired on their extracted
+route, the repair and the final stage reading the SDC after the SPEF), on the partition's fifth build after its
+``fix`` stage, so that the top's database holds the partition's current abstract. The synthesized netlist is the
+fifth build's. Each detailed route ran alone (39 GB at peak).
+
+.. list-table:: Sixth build of the top, stage by stage (flow SDC, SS setup / FF hold, ps)
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup WNS / TNS at SS
+     - Hold WNS at SS / FF
+     - Notes
+   * - global placement, placement
+     - 898 s, 784 s
+     - 
+     - 
+     - a new placement (the fifth build reused the fourth's)
+   * - tree, after repair
+     - 230 s
+     - -68.7 / -1,471.0
+     - +15.4 / -30.0
+     - placement estimate
+   * - global route, before / after repair
+     - 523 s
+     - -155.3 / -33.0
+     - +32.6 / -3.6, +33.3 / -5.1
+     - no overflow
+   * - first detailed route
+     - 5,826 s
+     - 
+     - 
+     - 24,732, 6,014, 4,683, 451, 107, 15, 7, 7 and 0 violations
+   * - repair on the extracted route, before / on its estimate
+     - 547 s
+     - -52.9 / +2.9
+     - +17.9 / -22.2, +33.2 / -0.7
+     - 1,442 hold endpoints at the start
+   * - second detailed route
+     - 6,587 s
+     - 
+     - 
+     - 26,390, 6,233, 4,920, 475, 166, 82, 44, 40 and 21 violations
+   * - ``fix``
+     - 65 s
+     - -1.9 to +3.9
+     - +32.4 / -5.6 to -0.1
+     - six cells to LVT in ``u_staging``; three hold swaps, all taken back
+
+.. list-table:: Sixth build of the top, final database (each mode's SDC, extracted, partition's routed views)
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS / TNS at SS
+     - Hold WNS at SS
+     - Hold WNS at FF
+   * - ``func``, ``capture``, ``bist``
+     - +3.9 / 0
+     - +32.4
+     - -0.1
+   * - ``shift``
+     - -12.4 / -12.4
+     - +37.1
+     - +3.7
+
+The build is no better than the fifth, and three of its faults are new:
+
+- All 21 violations that the second route left lie at the north mouth of the channel between the staging pair
+  ``u_staging/g_bank[0]`` and ``g_bank[1]`` (x 471 to 476 um, y 410 to 426 um): M3 metal spacing, end-of-line and
+  five shorts, most of them against the VDD and VSS pads of the M2 to M5 via stacks, which stand every 1.35 um
+  across the channel in every row. Five of the fifth build's seven violations lay in the same place. Each SRAM of
+  the pair has 525 pins on the edge that faces the 10.8 um channel, 0.144 um apart on M4.
+- ``shift`` misses setup on ``tdo`` by 12.4 ps at SS: the TAP changes ``tdo`` on the falling edge of ``tck``, which
+  leaves half the 10 ns shift period against a 4 ns output budget, while the flow SDC set ``tck`` at the 20 ns of the
+  other modes, so no repair stage saw the path. The register's falling clock edge arrives at 1,353.7 ps, the
+  output budget counts from a rising arrival of 1,152.3 ps, and four BUFx3 carry the register's output to the port.
+- The input port registers ``u_ingress/port_data`` arrive from 996 to 1,074 ps at SS against a mean of 1,006 ps over
+  all registers, so 79 of 342 port registers are more than 50 ps late (``clocks``); on the fifth build's placement
+  one register was.
+
+Sign-off figures of this build are in ``signoff_ldpc_cluster.rst``, "Sixth build of the top". The flow now sets
+``tck`` at the shift period in ``constraints/ldpc_cluster/flow.sdc``, widens the top's SRAM pair channels to 16.2 um
+(``PAIR_CHANNEL``), and routes again around any router marker (``flow/reroute.tcl``, stage ``reroute``); no top
+build has been made with them yet.
+
 Open
 ----
 
-- Setup at the top: the routed repair of the fourth build misses by 114.8 ps at SS on input port paths that its hold
-  repair lengthened while timing changed nets on wire load models; the fourth build before repair missed by 63.6 ps
-  in the staging read multiplexer. The repair with global-route estimates has been run only up to its own estimate.
-- Hold at FF: -1.0 ps on one endpoint after the repair and second route (-13.8 ps on 106 endpoints before it).
-- One egress port register (``u_egress/hd_data_q[92]``) lies 89.5 ps after the mean arrival at SS on the fourth
-  build, behind a leaf whose input wire is long; the tree builder's leaf-level nets reach up to 170 um.
-- The second route left 23 violations after nine passes (the first route of the same build ended at 0).
-- Layout checks: ``lvs`` passed on the second and third builds; ``drc`` ran on a fifth of the third build's windows
-  (``signoff_ldpc_cluster.rst``); ``routing`` has not finished on any build, for memory.
-- The top has not been built on the partition's fifth build.
+- Router violations: the sixth build's second route left 21 at the staging pair's channel mouth (five shorts), the
+  fifth build's 7. The ``reroute`` stage and the wider pair channel have not been tried at the top.
+- Port registers: ``u_ingress/port_data`` 67.2 ps after the mean at SS on the sixth build (79 of 342 over 50 ps);
+  ``u_egress/hd_data_q[92]`` 85.9 ps after it on the fifth, behind a leaf whose input wire is long. The tree builder
+  balances neither; the pads of ``flow/cts.tcl`` move group means only.
+- ``shift`` setup on ``tdo``: -12.4 ps on the sixth build (flow SDC changed since, not yet built).
+- Hold at FF: +0.02 ps at sign-off on the sixth build, after the ``fix`` stage could not mend the last endpoint
+  without losing setup.
+- Flat timing finds dispatch paths into the partitions that the partition's view passes (-31.8 ps on the fifth
+  build, -61.6 ps on the sixth, ``own_checks.rst``).
+- Layout checks: ``lvs`` passed on the second, third and fifth builds and fails on the sixth (two of the router's
+  shorts); ``drc`` ran on a fifth of the third build's windows (``signoff_ldpc_cluster.rst``); ``routing`` has not
+  finished on any build, for memory.

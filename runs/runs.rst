@@ -251,6 +251,15 @@ routing.
      - not applicable
      - 15 M2 spacing markers, no short
      - SIGNOFF OPEN, 24 checks pass; ``routing`` and ``rtl`` (``tool:`` row) open
+   * - fifth build routed again around its markers (``route_ldpc_core.rst``, "Routing again")
+     - ``ldpc_core``
+     - stage ``reroute`` (macro edges obstructed, every wire taken out, 16 passes at most), ``fix``, final database
+     - +1.0
+     - 0
+     - +28.7 ps SS, +7.7 ps FF
+     - not applicable
+     - 6 (router), on M4 at the same SRAM edges
+     - three LVT swaps, as before
    * - top, second build (``route_ldpc_cluster.rst``)
      - ``ldpc_cluster``
      - detailed route in nine passes, final database; sign-off ``timing`` in parts
@@ -297,6 +306,16 @@ routing.
      - 0 at global route
      - 7 (router, after nine passes)
      - 2,158 cells added by the repair; 12,407 hold buffers in the final netlist
+   * - top, sixth build from synthesis on the partition's fifth build (``route_ldpc_cluster.rst``)
+     - ``ldpc_cluster``
+     - new placement, repair on the extracted first route, second route in nine passes, six LVT swaps, final database
+       (``func``, extracted); sign-off in parts
+     - +3.9 (``shift`` -12.4 on ``tdo``)
+     - 0 (``shift`` -12.4)
+     - +32.4 ps SS, -0.1 ps FF (+0.02 ps at sign-off)
+     - 0 at global route
+     - 21 (router, after nine passes), five of them shorts
+     - 79 of 342 port registers over 50 ps from the mean; 3 slew pins over 320 ps
 
 Other records: ``model_cycles.rst`` (cycle model by cause), ``verification.rst`` (testbench, coverage and mutants),
 ``own_checks.rst`` (the project's own checks), ``power_grid.rst`` (grids against the IR targets),

@@ -280,3 +280,33 @@ partition's own run had ended, ``--only lvs -j 2 --out build/signoff/topc_lvs`` 
   RVTN, RVTP, M1 and five more) from the one that the top's layout holds, which its database keeps from its
   placement, made with an earlier build of the partition.
 - ``routing`` and ``drc`` were not run on this build.
+
+Sixth build of the top
+----------------------
+
+The sixth build (``route_ldpc_cluster.rst``, "Sixth build"), made from synthesis at commit ``6c1cefc`` on the
+partition's fifth build after its ``fix`` stage, was judged in parts from its own checkout with the pending rows of
+the fifth build: ``--only function,logic -j 3 --out build/signoff/top6_funclogic`` (26 min), ``--only
+timing,crossings -j 4 --out build/signoff/top6_timing`` (32 min) beside it, ``--only
+placement,macros,grid,power,ir -j 3 --out build/signoff/top6_phys`` (38 min) and ``--only lvs -j 2 --out
+build/signoff/top6_lvs`` (25 min).
+
+- Function and logic: all ten checks pass (``rtl`` 7 of 7, ``gatesim`` 24 of 24, ``mutants``).
+- ``slack`` fails on one endpoint: ``shift`` output setup -12.4 ps at SS from the TAP's ``tdo`` register to the
+  ``tdo`` port. Every other item passes: setup +3.9 ps at SS in ``func``, ``capture`` and ``bist``
+  (``m_axis_tready`` into ``u_egress/m_axis_tdata[9]``), hold +32.4 ps at SS, +20.8 ps at TT and +0.02 ps at FF
+  (``m_axis_tready`` into ``u_egress/fifo_read[1]``).
+- ``electrical`` fails on three pins over the 0.32 ns slew limit at SS (``place16562/A`` 0.367 ns,
+  ``place14586/A`` 0.341 ns), one of them at TT; capacitance passes.
+- ``clocks``: the tree and clock slew pass (45.0 ps at TT); 79 of 342 port registers lie more than 50 ps from the
+  mean arrival of 1,006 ps at SS, the worst ``u_ingress/port_data[1]`` at 1,074 ps (90 of 342 at TT, 100 at FF).
+- ``macros`` passes all its own items, so the row ``ldpc_cluster:macros`` reported nothing left under it: the top's
+  database now holds the partition's current abstract.
+- ``placement``, ``grid`` and ``power`` pass; ``ir`` passes at 0.68% VDD and 0.75% VSS against 2.5% (5.23 mV at
+  ``u_egress/u_half0``'s SRAM; workload power 72.8 mW at TT, an estimate on typical-only SRAM views).
+- ``crossings``, ``parasitics``, ``corners``, ``sdc``, ``constrained`` and ``exceptions`` pass.
+- ``lvs`` fails on two shorts (6 of 7 items, 25 min, a first start ended by the kernel for memory at 26 GB beside
+  the partition's reroute): VDD to ``u_staging/net12611``, and VSS to ``net19163`` and ``u_sched_store/_0475_``, the
+  router's short markers at the staging pair's channel mouth. Every other item passes.
+- ``routing`` and ``drc`` were not run on this build; its second route left 21 router violations, five of them
+  shorts, at the staging pair's channel mouth.

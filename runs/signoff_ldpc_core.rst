@@ -433,3 +433,7 @@ netlist equal to the synthesized netlist, the fourth build's final netlist from 
 the RTL's results in every run. The row is kept as a fault of the check's register pairing, with the testbench run
 standing in. Whether a synthesis that keeps the RTL's array names would let the check pair these registers by name
 has not been tried.
+
+A third ``rtl`` run alone on the same netlist (``signoff run signoff/ldpc_core.toml --only rtl --out
+build/signoff/core_rtl_retry``, signoff 1.6d, 162 s, 2.8 GB) ended the same way: 108 of 10,164 registers differ, and
+its ``points.txt`` is line for line the sixth run's.

@@ -27,7 +27,10 @@ The fifth build takes wider straps over the FIFO register files, a buffer level 
 trunks without the tree's spacing rule on M4 to M6, a repair timed on its global route
 (`runs/route_ldpc_core.rst`, "Fifth build") and three LVT swaps on the routed database ("Threshold swaps on the routed
 database"). The run was made in a second checkout, so its `lock` reads N/A there and was compared in a run of its own
-(pass); it wrote `runs/signoff.csv`.
+(pass); it wrote `runs/signoff.csv`. The flow's new `reroute` stage (commit `13d09c0`), which routes the partition
+again with the markers' SRAM edges obstructed, leaves the router with 6 markers on M4 at the same SRAM edges and none
+on M2 (`runs/route_ldpc_core.rst`, "Routing again around the router's markers"); a sign-off run on that database had
+not ended when these records were written.
 
 The top does not fit a whole sign-off run in the machine's 47 GB, so its checks run in parts
 (`runs/signoff_ldpc_cluster.rst`). Its fifth build (the flow of commit `171a2b8` with the `fix` stage of `173160a`),
@@ -41,6 +44,15 @@ SRAM views) pass; `macros` is open, since the top's database holds the partition
 `routing` and `drc` have not been run on this build. Flat timing across both levels misses setup by 77.5 ps on input
 port paths, where its port budget counts from the mean arrival of every register, the partitions' included, and by 31.8
 ps on one dispatch path into a partition that the partition's view does not show (`runs/own_checks.rst`).
+
+The top's sixth build, made from synthesis at commit `6c1cefc` on the same partition build, fixes `macros` (its
+database holds the partition's current abstract) but is no better overall: `slack` misses by 12.4 ps in `shift` on
+`tdo`, whose half-period path the flow SDC did not time, three pins break the slew limit, 79 input port registers lie
+more than 50 ps from the mean clock arrival, and its second route left 21 violations at the mouth of the staging SRAM
+pair's channel, two of whose shorts fail `lvs` (`runs/route_ldpc_cluster.rst`, "Sixth build"; `runs/signoff_ldpc_cluster.rst`,
+"Sixth build of the top"). The flow now times `tck` at the shift period, widens the top's SRAM pair channels from
+10.8 to 16.2 um, and routes again around the markers that a route leaves (stage `reroute`); no top build has been made
+with these yet.
 
 The top's `func`, `capture` and `bist` constraints declare paths through the partitions' `scan_in` and `scan_out`
 pins false, and the flow SDC bounds the shift-only paths (`scan_in` into the TAP, the partitions' `scan_in` and
@@ -57,34 +69,39 @@ failing test, given in its commit message. Coverage (99.8% of lines and branches
 
 ![partition, fifth build, repaired and routed a second time](runs/ldpc_core_route.png)
 
-![top, fifth build, on the partition's fifth build](runs/ldpc_cluster_route.png)
+![top, sixth build, from synthesis on the partition's fifth build](runs/ldpc_cluster_route.png)
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | BG1 iteration at Zc = 384, 32 lanes | at most 4,300 cycles | 4,067 (bench), 3,944 (model and core bench) | `runs/verification.rst`, `runs/model_cycles.rst` |
 | Full memory test | at most 25,000 cycles | 20,320 | `runs/verification.rst` |
-| Setup at SS, 1.0 GHz, `func` | slack at least 0 | partition +1.0 ps at sign-off, fifth build after the `fix` stage (-5.1 ps before it); top +4.6 ps at sign-off, fifth build; flat timing of the fifth build -77.5 ps on input port paths (flat port budget) and -31.8 ps on one dispatch path into a partition | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst`, `runs/own_checks.rst` |
-| Hold at SS and FF, every mode | slack at least 0 | partition +28.5 ps SS, +8.8 ps FF at sign-off, fifth build; top +40.6 ps SS, +9.5 ps FF at sign-off, fifth build; flat timing +28.5 / +8.8 ps | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst`, `runs/own_checks.rst` |
-| `shift`, `capture`, `bist` closed | slack at least 0 | partition at sign-off, fifth build: `shift` setup and hold pass, `capture` and `bist` as `func`; top at sign-off, fifth build: `shift` setup +2,644.7 ps, hold +9.5 ps at FF, `capture` and `bist` as `func` | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst` |
+| Setup at SS, 1.0 GHz, `func` | slack at least 0 | partition +1.0 ps at sign-off, fifth build after the `fix` stage (-5.1 ps before it); top +4.6 ps at sign-off, fifth build (+3.9 ps on the sixth); flat timing of the fifth build -77.5 ps on input port paths (flat port budget) and -31.8 ps on one dispatch path into a partition (sixth: -77.1 and -61.6 ps) | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst`, `runs/own_checks.rst` |
+| Hold at SS and FF, every mode | slack at least 0 | partition +28.5 ps SS, +8.8 ps FF at sign-off, fifth build; top +40.6 ps SS, +9.5 ps FF at sign-off, fifth build (sixth: +32.4 / +0.02 ps); flat timing +28.5 / +8.8 ps | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst`, `runs/own_checks.rst` |
+| `shift`, `capture`, `bist` closed | slack at least 0 | partition at sign-off, fifth build: `shift` setup and hold pass, `capture` and `bist` as `func`; top at sign-off, fifth build: `shift` setup +2,644.7 ps, hold +9.5 ps at FF, `capture` and `bist` as `func`; sixth build: `shift` output setup -12.4 ps on `tdo` | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst` |
 | Partition | square, 54% utilization | 321.84 um square, 53.7% placed, 57.4% at sign-off (fifth build) | `runs/route_ldpc_core.rst`, `runs/signoff_ldpc_core.rst` |
 | Block outline | 1.4:1, channels at most 12 um | 943.92 x 673.92 um (1.401), 10 um channels | `runs/route_ldpc_cluster.rst` |
 | Cells | 27,000 per core, 12,000 top (estimates) | 64,572 and 34,660 at synthesis; 66,038 placed in the partition; 89,452 in the partition and 55,756 at the top on their fifth builds after repair and routing, fill and taps aside | `runs/synthesis.rst`, `runs/route_ldpc_core.rst`, `runs/own_checks.rst` |
 | SLVT share | at most 28% | 0% (RVT and LVT only) | `runs/route_ldpc_core.rst` |
 | Scan | 8 chains a level, within 5% | 8 x 1,269 to 1,270 in the partition, 8 x 1,050 to 1,051 top segments; every chain of both levels' fifth builds shifts in simulation of the routed netlists (6,126 to 6,131 cycles a top chain) | `runs/own_checks.rst` |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.29% VDD and 0.31% VSS (sign-off, fifth build, workload power; 0.59% on the fourth build, at the FIFO register files); in the project check at 1.25 times the larger draw, fourth build, VDD 0.35% / 0.34% and VSS 0.32% / 0.36% (decode / BIST); top 0.78% VDD and 0.79% VSS (sign-off on the first build, workload power, estimate on typical SRAM views), 1.79% VDD and 1.74% VSS in the project check at 1.25 times BIST | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst`, `runs/own_checks.rst` |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.29% VDD and 0.31% VSS (sign-off, fifth build, workload power; 0.59% on the fourth build, at the FIFO register files); in the project check at 1.25 times the larger draw, fourth build, VDD 0.35% / 0.34% and VSS 0.32% / 0.36% (decode / BIST); top 0.72% VDD and 0.76% VSS on the fifth build, 0.68% and 0.75% on the sixth (sign-off, workload power, estimates on typical SRAM views), 1.79% VDD and 1.74% VSS in the project check at 1.25 times BIST | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst`, `runs/own_checks.rst` |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | `runs/verification.rst` |
 | Coverage | 90% lines and branches | 99.8% of lines, 99.8% of branches | `runs/verification.rst` |
 
 Open items are listed in `signoff/pending` and in the run records. The main ones:
 
 - The partition (sixth full run, SIGNOFF OPEN): 15 M2 spacing markers that the router left between one SRAM and its
-  read data nets, and the `rtl` check's 108 registers in lanes 1 to 3 of `u_cn_lanes`, held under a `tool:` row with
-  `scripts/gate_bench.sh` standing in.
+  read data nets (6 on M4 at the same SRAM edges after the `reroute` stage), and the `rtl` check's 108 registers in
+  lanes 1 to 3 of `u_cn_lanes`, held under a `tool:` row with `scripts/gate_bench.sh` standing in; a third `rtl` run
+  alone gave the same result.
 - The top's fifth build: one egress port register 85.9 ps from the mean clock arrival (`clocks`); the partition's
   abstract in the top's database is an earlier build's (`macros`); `routing` and `drc` not run on it, and `routing` has
   not finished on any build.
+- The top's sixth build: `shift` setup -12.4 ps on `tdo`, three slew pins, 79 port registers over 50 ps from the mean,
+  21 router violations at the staging pair's channel mouth, two of whose shorts fail `lvs`; `routing` and `drc` not
+  run on it.
 - Flat timing: the port budget counts the partitions' registers in the mean arrival (-77.5 ps on input port paths),
-  and one dispatch path into a partition reads -31.8 ps flat while the partition's view passes it.
+  and one dispatch path into a partition reads -31.8 ps flat while the partition's view passes it (sixth build: -77.1
+  and -61.6 ps).
 - The global route stage reads the SDC before its parasitics, so its port budgets are measured without wire; the
   `fix` and repair stages and the final stage's flow report now read it after the SPEF.
 
