@@ -258,8 +258,8 @@ routing.
      - 0
      - +28.7 ps SS, +7.7 ps FF
      - not applicable
-     - 6 (router), on M4 at the same SRAM edges
-     - three LVT swaps, as before
+     - 6 (router and sign-off), on M4 at the same SRAM edges
+     - three LVT swaps, as before; seventh sign-off run SIGNOFF OPEN, 24 checks pass, ``routing`` and ``rtl`` open
    * - top, second build (``route_ldpc_cluster.rst``)
      - ``ldpc_cluster``
      - detailed route in nine passes, final database; sign-off ``timing`` in parts

@@ -8,10 +8,10 @@ ldpc_core,core_area_um2,102195
 ldpc_core,die_area_um2,103581
 ldpc_core,excepted_endpoints,0
 ldpc_core,exceptions,8
-ldpc_core,hold_slack_ns,0.008755
+ldpc_core,hold_slack_ns,0.007745
 ldpc_core,period_ns,1
 ldpc_core,power_mw,268.644
-ldpc_core,setup_slack_ns,0.001016
+ldpc_core,setup_slack_ns,0.00103
 ldpc_core,synth_cells,64572
 ldpc_core,timed_endpoints,101268
 ldpc_core,wire_length_um,1.06788e+06

@@ -437,3 +437,28 @@ has not been tried.
 A third ``rtl`` run alone on the same netlist (``signoff run signoff/ldpc_core.toml --only rtl --out
 build/signoff/core_rtl_retry``, signoff 1.6d, 162 s, 2.8 GB) ended the same way: 108 of 10,164 registers differ, and
 its ``points.txt`` is line for line the sixth run's.
+
+Seventh full sign-off run: the partition routed again around its markers
+-------------------------------------------------------------------------
+
+The seventh run (``signoff run signoff/ldpc_core.toml -j 5 --record --out build/signoff/ldpc_core_reroute``, 57 min,
+14 GB at peak) judged the fifth build after the ``reroute`` and ``fix`` stages of commit ``13d09c0``
+(``route_ldpc_core.rst``, "Routing again around the router's markers"), in a second checkout with the pending rows of
+commit ``91d404b``. Verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ldpc_core (not signed off): 24 passed; open: rtl, routing; not applicable: lock, frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+- ``routing``: 6 markers in place of 15, all on M4 at the pin edges of the mirrored SRAMs of ``u_llr_mem`` banks 0 and
+  1 (five metal spacing, one end-of-line, between the SRAM and ``rdata[33]``, ``rdata[109]``, ``net10399`` and
+  ``net12420``); none on M2, no short, no open.
+- ``slack`` passes, 72 of 72: setup +1.0 ps at SS, +205.4 ps at TT, +277.3 ps at FF; hold +28.7 / +24.5 / +7.7 ps.
+- ``clocks`` (slew 41.8 ps at TT, port registers 31.3 ps from the mean at SS), ``electrical`` (worst slew 0.282 ns at
+  SS), ``ir`` (0.29% VDD, 0.31% VSS), ``drc``, ``lvs`` (7 of 7), ``macros``, ``grid``, ``power``, ``gatesim``,
+  ``mutants`` and the other checks pass as in the sixth run.
+- ``rtl`` reads the same 108 registers, open under its ``tool:`` row.
+
+It wrote ``runs/signoff.csv`` (setup 1.03 ps, hold 7.7 ps). The run's ``lock`` reads N/A in the second checkout.
+

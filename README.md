@@ -27,10 +27,12 @@ The fifth build takes wider straps over the FIFO register files, a buffer level 
 trunks without the tree's spacing rule on M4 to M6, a repair timed on its global route
 (`runs/route_ldpc_core.rst`, "Fifth build") and three LVT swaps on the routed database ("Threshold swaps on the routed
 database"). The run was made in a second checkout, so its `lock` reads N/A there and was compared in a run of its own
-(pass); it wrote `runs/signoff.csv`. The flow's new `reroute` stage (commit `13d09c0`), which routes the partition
+(pass). The flow's new `reroute` stage (commit `13d09c0`), which routes the partition
 again with the markers' SRAM edges obstructed, leaves the router with 6 markers on M4 at the same SRAM edges and none
-on M2 (`runs/route_ldpc_core.rst`, "Routing again around the router's markers"); a sign-off run on that database had
-not ended when these records were written.
+on M2 (`runs/route_ldpc_core.rst`, "Routing again around the router's markers"). The seventh full run judged that
+database: SIGNOFF OPEN, 24 checks passed, `routing` open on the 6 M4 markers and `rtl` on its `tool:` row; setup
++1.0 ps, hold +7.7 ps at FF (`runs/signoff_ldpc_core.rst`, "Seventh full sign-off run"); it wrote
+`runs/signoff.csv`.
 
 The top does not fit a whole sign-off run in the machine's 47 GB, so its checks run in parts
 (`runs/signoff_ldpc_cluster.rst`). Its fifth build (the flow of commit `171a2b8` with the `fix` stage of `173160a`),
@@ -76,7 +78,7 @@ failing test, given in its commit message. Coverage (99.8% of lines and branches
 | BG1 iteration at Zc = 384, 32 lanes | at most 4,300 cycles | 4,067 (bench), 3,944 (model and core bench) | `runs/verification.rst`, `runs/model_cycles.rst` |
 | Full memory test | at most 25,000 cycles | 20,320 | `runs/verification.rst` |
 | Setup at SS, 1.0 GHz, `func` | slack at least 0 | partition +1.0 ps at sign-off, fifth build after the `fix` stage (-5.1 ps before it); top +4.6 ps at sign-off, fifth build (+3.9 ps on the sixth); flat timing of the fifth build -77.5 ps on input port paths (flat port budget) and -31.8 ps on one dispatch path into a partition (sixth: -77.1 and -61.6 ps) | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst`, `runs/own_checks.rst` |
-| Hold at SS and FF, every mode | slack at least 0 | partition +28.5 ps SS, +8.8 ps FF at sign-off, fifth build; top +40.6 ps SS, +9.5 ps FF at sign-off, fifth build (sixth: +32.4 / +0.02 ps); flat timing +28.5 / +8.8 ps | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst`, `runs/own_checks.rst` |
+| Hold at SS and FF, every mode | slack at least 0 | partition +28.5 ps SS, +8.8 ps FF at sign-off, fifth build (+28.7 / +7.7 ps after `reroute`, seventh run); top +40.6 ps SS, +9.5 ps FF at sign-off, fifth build (sixth: +32.4 / +0.02 ps); flat timing +28.5 / +8.8 ps | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst`, `runs/own_checks.rst` |
 | `shift`, `capture`, `bist` closed | slack at least 0 | partition at sign-off, fifth build: `shift` setup and hold pass, `capture` and `bist` as `func`; top at sign-off, fifth build: `shift` setup +2,644.7 ps, hold +9.5 ps at FF, `capture` and `bist` as `func`; sixth build: `shift` output setup -12.4 ps on `tdo` | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst` |
 | Partition | square, 54% utilization | 321.84 um square, 53.7% placed, 57.4% at sign-off (fifth build) | `runs/route_ldpc_core.rst`, `runs/signoff_ldpc_core.rst` |
 | Block outline | 1.4:1, channels at most 12 um | 943.92 x 673.92 um (1.401), 10 um channels | `runs/route_ldpc_cluster.rst` |
@@ -89,8 +91,8 @@ failing test, given in its commit message. Coverage (99.8% of lines and branches
 
 Open items are listed in `signoff/pending` and in the run records. The main ones:
 
-- The partition (sixth full run, SIGNOFF OPEN): 15 M2 spacing markers that the router left between one SRAM and its
-  read data nets (6 on M4 at the same SRAM edges after the `reroute` stage), and the `rtl` check's 108 registers in
+- The partition (sixth and seventh full runs, SIGNOFF OPEN): 15 M2 spacing markers that the router left between
+  mirrored SRAMs and their read data nets, 6 on M4 at the same SRAM edges after the `reroute` stage, and the `rtl` check's 108 registers in
   lanes 1 to 3 of `u_cn_lanes`, held under a `tool:` row with `scripts/gate_bench.sh` standing in; a third `rtl` run
   alone gave the same result.
 - The top's fifth build: one egress port register 85.9 ps from the mean clock arrival (`clocks`); the partition's
