@@ -30,8 +30,8 @@ module cm_mem #(
 );
 
   // A row of more than 16 edges keeps signs 16 to 18 in a second word at 720 + offset,
-  // which is tier 2, while its first word stays in tiers 0 and 1 because those layers
-  // come first. Both words are then read or written in one cycle.
+  // which is tier 2. The sequencer puts the first words of such rows at words 0 to 47,
+  // in tier 0, so both words are read or written in one cycle.
   localparam int TIERS       = 3;
   localparam int COLUMNS     = LANES / 4;
   localparam int WIDE        = 32 * LANES;
@@ -47,8 +47,10 @@ module cm_mem #(
   logic       write_pair;
   logic [5:0] write_extension;
 
-  // A read takes the port and the write waits in one register. Reads come once per row group
-  // of at least two circulants, so the write lands before the row result is replaced.
+  // A read takes the port and the write waits in one register. Reads and writes each come once
+  // per row group, and the sequencer begins no two row groups in consecutive cycles (a layer of
+  // one circulant issues every other cycle), so the waiting write lands in the next cycle, before
+  // another write comes and before the row result is replaced.
   assign write_now       = (write_valid || pending) && !read_valid;
   assign write_word      = pending ? pending_addr : write_addr;
   assign write_pair      = pending ? pending_two_word : write_two_word;

@@ -186,8 +186,12 @@ module layer_seq #(
   logic             layer_final;
   logic [3:0]       group;
   logic             group_fresh;
-  logic [9:0]       message_base;
-  logic [5:0]       extension_base;
+  // Message words: the first words of the layers of more than 16 circulants (at most four) take
+  // words 0 to 4W - 1 in the order of the layers, and the other layers follow from word 4W; the
+  // second words of the wide layers take extension offsets 0 to 4W - 1 in tier 2. A wide row's
+  // first word therefore never lies in tier 2, whatever the order of the layers.
+  logic [9:0]       message_base;           // next word of a layer of at most 16 circulants
+  logic [5:0]       extension_base;         // next word of a layer of more than 16
   logic             tag;
   logic             first_iteration;
   logic [5:0]       iteration;              // iterations begun
@@ -195,6 +199,7 @@ module layer_seq #(
   logic [4:0]       issued;                 // issues in this row group
   logic [4:0]       quiet;                  // cycles since the last issue of a layer
   logic [4:0]       hold;                   // cycles left before the layer may issue
+  logic             spacing;                // the cycle after an issue of a one-circulant layer
 
   // ISSUE CHOICE
   logic [SLOTS-1:0] eligible;
@@ -220,7 +225,10 @@ module layer_seq #(
   assign drop_wait = (layer_degree > next_count) ? layer_degree - next_count : 5'd0;
   assign drop_left = (drop_wait > quiet + 5'd1) ? drop_wait - quiet - 5'd1 : 5'd0;
 
-  assign may_issue = layer_active && hold == 5'd0;
+  // The message memory takes a read or a write a cycle and defers a write that meets a read by one
+  // cycle, so no two row groups may begin in consecutive cycles: a layer of one circulant issues
+  // every other cycle.
+  assign may_issue = layer_active && hold == 5'd0 && !spacing;
 
   // In the cycle after a swap the last issue of the old layer is not in the masks yet, so
   // the slot it links to is held back directly.
@@ -407,7 +415,9 @@ module layer_seq #(
       issued          <= '0;
       quiet           <= '0;
       hold            <= '0;
+      spacing         <= 1'b0;
     end else begin
+      spacing <= issue && degree_last == 5'd0;
       if (layer_done) begin
         quiet <= '0;
       end else if (quiet != 5'd31) begin
@@ -443,11 +453,12 @@ module layer_seq #(
           iteration       <= iteration + 6'd1;
           tag             <= iteration != 6'd0 && !tag;
           first_iteration <= iteration == 6'd0;
-          message_base    <= '0;
+          message_base    <= {4'd0, words, 2'b00};
           extension_base  <= '0;
+        end else if (layer_degree > 5'd16) begin
+          extension_base <= extension_base + {2'b00, words};
         end else begin
-          message_base   <= message_base + {6'd0, words};
-          extension_base <= extension_base + ((layer_degree > 5'd16) ? {2'b00, words} : 6'd0);
+          message_base <= message_base + {6'd0, words};
         end
       end else if (issue) begin
         group_fresh <= 1'b0;
@@ -544,7 +555,8 @@ module layer_seq #(
     issue_end       <= layer_done && layer_final;
     issue_tag       <= tag;
     issue_zero      <= first_iteration;
-    issue_message   <= message_base + {6'd0, group};
+    issue_message   <= (layer_degree > 5'd16) ? {4'd0, extension_base} + {6'd0, group}
+                                                  : message_base + {6'd0, group};
     issue_extension <= extension_base + {2'b00, group};
     issue_two_word  <= layer_degree > 5'd16;
   end
