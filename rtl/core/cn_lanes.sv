@@ -5,6 +5,7 @@ module cn_lanes #(
   input  logic                clk,
   input  logic                scan_en,
   input  logic [3:0]          offset,
+  input  logic [LANES-1:0]    lane_mask,        // active lanes of the job
 
   // align and decode
   input  logic                shift_valid,
@@ -70,7 +71,7 @@ module cn_lanes #(
       magnitude = (decode_pos == word[14:10]) ? word[9:5] : word[4:0];
       sign      = word[15] ^ signs[decode_pos];
       posterior[k] <= aligned[8*k +: 8];
-      check_old[k] <= decode_zero ? 6'd0 : {sign, magnitude};
+      check_old[k] <= (decode_zero || !lane_mask[k]) ? 6'd0 : {sign, magnitude};
     end
   end
 
@@ -197,9 +198,12 @@ module cn_lanes #(
   logic [5:0] check_new   [LANES];
   logic [5:0] check_delay [LANES];
 
+  // A row of one edge sends 31 in every lane, the idle lanes too, while the inverse rotation ORs two shifts and
+  // needs the idle lanes at zero. Idle lanes therefore take no message, old or new.
   always_ff @(posedge select_clk) begin
     for (int k = 0; k < LANES; k++) begin
-      check_new[k] <= {message[k][15], (select_pos == message[k][14:10]) ? message[k][9:5] : message[k][4:0]};
+      check_new[k] <= !lane_mask[k] ? 6'd0
+                    : {message[k][15], (select_pos == message[k][14:10]) ? message[k][9:5] : message[k][4:0]};
     end
   end
 

@@ -212,6 +212,12 @@ module ldpc_core #(
     location[sch_data_q[6:0]] <= {sch_data_q[17:16], sch_data_q[22:18]};
   end
 
+  // The last entry is written in the cycle in which the walk below preloads columns 0 to 2 for the first LLR word,
+  // so the preload takes a location that is being written from the entry itself.
+  function automatic logic [6:0] located(input logic [6:0] column);
+    return (table_write && sch_data_q[6:0] == column) ? {sch_data_q[17:16], sch_data_q[22:18]} : location[column];
+  endfunction
+
   // COLUMN WALK
   logic       walk_run;
   logic       walk_step;
@@ -237,11 +243,11 @@ module ldpc_core #(
     if (!walk_run) begin
       walk_column    <= '0;
       walk_word      <= '0;
-      walk_bank      <= location[0][6:5];
-      walk_addr      <= 8'(location[0][4:0] * words);
-      following_bank <= location[1][6:5];
-      following_addr <= 8'(location[1][4:0] * words);
-      ahead          <= location[2];
+      walk_bank      <= located(7'd0)[6:5];
+      walk_addr      <= 8'(located(7'd0)[4:0] * words);
+      following_bank <= located(7'd1)[6:5];
+      following_addr <= 8'(located(7'd1)[4:0] * words);
+      ahead          <= located(7'd2);
     end else if (walk_step) begin
       if (walk_last_word) begin
         walk_column    <= walk_column + 7'd1;
@@ -502,6 +508,7 @@ module ldpc_core #(
     .clk(clk),
     .scan_en(scan_en),
     .offset(offset),
+    .lane_mask(lane_mask),
     .shift_valid(shift_valid),
     .aligned(aligned),
     .decode_pos(decode_pos),
