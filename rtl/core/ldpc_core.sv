@@ -214,9 +214,14 @@ module ldpc_core #(
 
   // The last entry is written in the cycle in which the walk below preloads columns 0 to 2 for the first LLR word,
   // so the preload takes a location that is being written from the entry itself.
-  function automatic logic [6:0] located(input logic [6:0] column);
-    return (table_write && sch_data_q[6:0] == column) ? {sch_data_q[17:16], sch_data_q[22:18]} : location[column];
-  endfunction
+  logic [6:0] located [3];
+
+  always_comb begin
+    for (int column = 0; column < 3; column++) begin
+      located[column] = (table_write && sch_data_q[6:0] == 7'(column)) ? {sch_data_q[17:16], sch_data_q[22:18]}
+                                                                         : location[column];
+    end
+  end
 
   // COLUMN WALK
   logic       walk_run;
@@ -243,11 +248,11 @@ module ldpc_core #(
     if (!walk_run) begin
       walk_column    <= '0;
       walk_word      <= '0;
-      walk_bank      <= located(7'd0)[6:5];
-      walk_addr      <= 8'(located(7'd0)[4:0] * words);
-      following_bank <= located(7'd1)[6:5];
-      following_addr <= 8'(located(7'd1)[4:0] * words);
-      ahead          <= located(7'd2);
+      walk_bank      <= located[0][6:5];
+      walk_addr      <= 8'(located[0][4:0] * words);
+      following_bank <= located[1][6:5];
+      following_addr <= 8'(located[1][4:0] * words);
+      ahead          <= located[2];
     end else if (walk_step) begin
       if (walk_last_word) begin
         walk_column    <= walk_column + 7'd1;
