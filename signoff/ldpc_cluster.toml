@@ -64,7 +64,7 @@ reason = "scan flops are swapped in at the floorplan and the chains are stitched
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
-reason = "rst_n clears the two-flop synchronizer in reset_sync, which releases the reset on clk"
+reason = "rst_n enters only the two-flop synchronizer in reset_sync, whose output gates the stream handshakes and loads the internal reset registers, so the reset takes and leaves the ports and the logic at clk edges"
 
 [[crossing]]
 scheme = "other"

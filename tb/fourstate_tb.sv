@@ -90,7 +90,8 @@ module fourstate_tb;
   endfunction
 
   // CONTROL OUTPUTS
-  // Handshake outputs are judged from the first clk edge with rst_n low, the rest once their own reset has ended.
+  // Handshake outputs are judged from the second clk edge with rst_n low, after which the reset synchronizer holds them
+  // low, and the rest once their own reset has ended.
   // m_axis_tdata and m_axis_tuser are payload and are judged only while m_axis_tvalid is high.
   logic        handshake_checked = 1'b0;
   logic        clk_released = 1'b0;
@@ -122,9 +123,14 @@ module fourstate_tb;
     end
   end
 
+  int low_edges = 0;
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      handshake_checked <= 1'b1;
+      low_edges <= low_edges + 1;
+      if (low_edges >= 1) begin
+        handshake_checked <= 1'b1;
+      end
     end
   end
 

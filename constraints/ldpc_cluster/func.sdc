@@ -17,8 +17,8 @@ set_output_delay {*}$clk_arrival -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_arrival -min 0 [get_ports {scan_out[*]}]
 
 # CLK RESET
-# rst_n is asynchronous and reaches only the clear pins of its two-flop synchronizer, which releases the reset on
-# clk. The path keeps a bound of one clk period and no removal check.
+# rst_n is asynchronous and reaches only the first stage of its two-flop synchronizer, whose output gates the stream
+# handshakes and loads the internal reset registers. The path keeps a bound of one clk period and no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

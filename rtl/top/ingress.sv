@@ -78,6 +78,7 @@ module ingress (
   logic         port_last;
   logic         ready_q;
   logic         ready_next;
+  logic         ready_if_room;   // ready_next for a beat that staging must take
 
   // PARSER STATE
   state_t       state;
@@ -98,8 +99,6 @@ module ingress (
   logic [1:0]   job_count [8];
 
   // HEADER CHECKS
-  logic [1:0]   settle_count;
-  logic         settled;
   logic         fields_ok;
   logic [9:0]   lanes_by_words;
   logic         config_ok;
@@ -107,15 +106,18 @@ module ingress (
   logic         slot_ok;
   logic         slot_bg;
   logic [8:0]   slot_zc;
-  logic [5:0]   slot_rows;
   logic [13:0]  kprime_max;
   logic [6:0]   columns;
   logic [3:0]   beats_per_column;
-  logic         kprime_ok;
   logic [9:0]   body_beats;
   logic [2:0]   llr_code;
+  logic         head_settled;   // HEAD in the previous cycle too
+  logic         complete_q;
+  logic         checks_fresh;
   logic         can_go;
-  logic         go;
+  logic         port_can_go;
+  logic         head_go;
+  logic         head_go_next;
 
   // ACTIONS
   logic         capture;
@@ -132,6 +134,7 @@ module ingress (
   logic [2:0]   post_code;
   logic         presented;
   logic         junk;
+  logic         stop;
   logic         llr_taken;
   logic [10:0]  staged_beats;
   logic         space_ok;
@@ -165,76 +168,94 @@ module ingress (
     end else begin
       port_valid <= s_axis_tvalid;
       port_taken <= s_axis_tvalid & s_axis_tready;
-      ready_q    <= ready_next;
+      ready_q    <= (ready_next | (ready_if_room & space_ok)) & ~stop;
     end
   end
 
   // A beat that was not taken stays on the bus, so its register copy can be read before tready rises.
   assign presented = port_valid & ~port_taken & ~ready_q;
-  assign junk      = presented & ~port_user[1];
+  assign junk      = port_valid & ~port_user[1] & ~(port_taken & port_last);
+
+  // ready_next cannot see the beat that the current edge takes, so the pins lower tready after a tlast, and after a
+  // header that comes outside a packet. The next header is then checked before it is taken, and the body of one that
+  // was taken unchecked waits for its checks.
+  assign stop = s_axis_tvalid & ready_q & (s_axis_tlast | (s_axis_tuser[1] & ((state == IDLE) | (state == DISCARD))));
 
   // HEADER CHECKS
-  assign lookup_slot = head_q[18:16];
-  assign settled     = (settle_count == 2'd3);
+  // The first stage reads the header, and the settings of its slot, while the port register holds it, so both stages
+  // hold the results two cycles after the capture. Only slot_ok can change while the header waits.
+  assign lookup_slot = port_data[18:16];
 
-  // The header stays put while it is checked, so these registers settle within three cycles.
   always_ff @(posedge clk) begin
-    fields_ok        <= (head_q[12:4] >= 9'd2) && (head_q[12:4] <= 9'd384)
-                        && (head_q[16:13] != 4'd0) && (head_q[16:13] <= 4'd12)
-                        && (head_q[22:17] != 6'd0) && (head_q[22:17] <= 6'd32)
-                        && (head_q[28:23] != 6'd0) && (head_q[28:23] <= (head_q[3] ? 6'd42 : 6'd46))
-                        && (head_q[38:33] != 6'd0)
-                        && (head_q[48:39] != 10'd0) && (head_q[48:39] <= 10'd512);
-    lanes_by_words   <= {4'd0, head_q[22:17]} * {6'd0, head_q[16:13]};
-    config_ok        <= fields_ok && (lanes_by_words == {1'b0, head_q[12:4]});
-    config_beats     <= 7'((head_q[48:39] + 10'd7) >> 3);
-    slot_ok          <= slot_valid[head_q[18:16]];
-    slot_bg          <= lookup_bg;
-    slot_zc          <= lookup_zc;
-    slot_rows        <= lookup_rows;
-    kprime_max       <= {5'd0, slot_zc} * (slot_bg ? 14'd10 : 14'd22);
-    columns          <= (slot_bg ? 7'd10 : 7'd22) + {1'b0, slot_rows};
-    beats_per_column <= 4'((slot_zc + 9'd31) >> 5);
-    kprime_ok        <= (head_q[33:20] != 14'd0) && (head_q[33:20] <= kprime_max);
-    body_beats       <= {3'd0, columns} * {6'd0, beats_per_column};
+    if (capture) begin
+      fields_ok        <= (port_data[12:4] >= 9'd2) && (port_data[12:4] <= 9'd384)
+                          && (port_data[16:13] != 4'd0) && (port_data[16:13] <= 4'd12)
+                          && (port_data[22:17] != 6'd0) && (port_data[22:17] <= 6'd32)
+                          && (port_data[28:23] != 6'd0) && (port_data[28:23] <= (port_data[3] ? 6'd42 : 6'd46))
+                          && (port_data[38:33] != 6'd0)
+                          && (port_data[48:39] != 10'd0) && (port_data[48:39] <= 10'd512);
+      lanes_by_words   <= {4'd0, port_data[22:17]} * {6'd0, port_data[16:13]};
+      config_beats     <= 7'((port_data[48:39] + 10'd7) >> 3);
+      slot_bg          <= lookup_bg;
+      slot_zc          <= lookup_zc;
+      columns          <= (lookup_bg ? 7'd10 : 7'd22) + {1'b0, lookup_rows};
+      beats_per_column <= 4'((lookup_zc + 9'd31) >> 5);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_ok <= slot_valid[capture ? port_data[18:16] : head_q[18:16]] && !bist_complete;
+  end
+
+  // kb x Zc as three shifted terms, which map to a shallower tree than a product
+  assign kprime_max = (slot_bg ? {2'd0, slot_zc, 3'd0} : {1'd0, slot_zc, 4'd0})
+                      + (slot_bg ? 14'd0 : {3'd0, slot_zc, 2'd0})
+                      + {4'd0, slot_zc, 1'd0};
+
+  always_ff @(posedge clk) begin
+    config_ok  <= fields_ok && (lanes_by_words == {1'b0, head_q[12:4]});
+    body_beats <= {3'd0, columns} * {6'd0, beats_per_column};
+    if (!slot_ok) begin
+      llr_code <= 3'd1;
+    end else if ((head_q[33:20] == 14'd0) || (head_q[33:20] > kprime_max)) begin
+      llr_code <= 3'd2;
+    end else begin
+      llr_code <= 3'd0;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      settle_count <= 2'd0;
-    end else if (capture || ingress_hold || bist_complete) begin
-      settle_count <= 2'd0;
-    end else if (state == HEAD && !settled) begin
-      settle_count <= settle_count + 2'd1;
+      head_settled <= 1'b0;
+      complete_q   <= 1'b0;
+      head_go      <= 1'b0;
+    end else begin
+      head_settled <= (state == HEAD);
+      complete_q   <= bist_complete;
+      head_go      <= head_go_next;
     end
   end
 
-  always_comb begin
-    llr_code = 3'd0;
-    if (!slot_ok) begin
-      llr_code = 3'd1;
-    end else if (!kprime_ok) begin
-      llr_code = 3'd2;
-    end
-  end
+  // BIST completion clears every slot, so llr_code is stale in that cycle and the next.
+  assign checks_fresh = !bist_complete && !complete_q;
 
+  // Only a valid LLR packet needs a free record, so with both records in use the header waits for llr_code.
   always_comb begin
-    can_go = settled && !ingress_hold && !report_valid;
+    can_go = !ingress_hold && !report_valid;
     if (head_config) begin
       can_go = can_go && (job_count[head_q[2:0]] == 2'd0) && (entries_left == 4'd0) && !entry_valid_q;
     end else begin
-      can_go = can_go && ((llr_code != 3'd0) || !records_full);
+      can_go = can_go && (!records_full || (head_settled && checks_fresh && (llr_code != 3'd0)));
     end
   end
 
-  // The decision is registered to keep the slot lookups off the parser's path. Apart from
-  // ingress_hold, which is checked again where it is used, its conditions can only clear while
-  // the header waits, so a decision one cycle old is still safe.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      go <= 1'b0;
+  // The same conditions on a header in the port register, which raise tready in the cycle that captures it
+  always_comb begin
+    port_can_go = !ingress_hold && !report_valid;
+    if (port_user[0]) begin
+      port_can_go = port_can_go && (job_count[port_data[2:0]] == 2'd0) && (entries_left == 4'd0) && !entry_valid_q;
     end else begin
-      go <= (state == HEAD) && can_go;
+      port_can_go = port_can_go && !records_full;
     end
   end
 
@@ -246,6 +267,7 @@ module ingress (
   always_comb begin
     state_next        = state;
     ready_next        = 1'b0;
+    ready_if_room     = 1'b0;
     capture           = 1'b0;
     capture_taken     = 1'b0;
     act_config        = 1'b0;
@@ -260,6 +282,7 @@ module ingress (
     post_code         = discard_code;
     discard_code_next = discard_code;
     llr_taken         = 1'b0;
+    head_go_next      = 1'b0;
 
     case (state)
       IDLE: begin
@@ -270,13 +293,17 @@ module ingress (
         end else if (presented && port_user[1]) begin
           capture    = 1'b1;
           state_next = HEAD;
+          ready_next = port_can_go;
         end else begin
           ready_next = junk && !ingress_hold && !report_valid;
         end
       end
 
+      // A waiting header is taken at the second edge after the decision and handled in the cycle after that edge. A
+      // header that was taken unchecked is handled in the cycle after the decision, whose closing edge takes its first
+      // body beat.
       HEAD: begin
-        if (head_taken ? (go && !ingress_hold) : port_taken) begin
+        if (head_taken ? head_go : port_taken) begin
           if (head_config) begin
             act_config = 1'b1;
             if (head_last) begin
@@ -285,9 +312,11 @@ module ingress (
               header_write_now = 1'b1;
               config_start     = 1'b1;
               state_next       = CONFIG_BODY;
+              ready_next       = !ingress_hold && !ready_q;
             end else begin
               discard_code_next = 3'd0;
               state_next        = DISCARD;
+              ready_next        = !ingress_hold;
             end
           end else if (head_last) begin
             post_report = 1'b1;
@@ -296,12 +325,22 @@ module ingress (
           end else if (llr_code != 3'd0) begin
             discard_code_next = llr_code;
             state_next        = DISCARD;
+            ready_next        = !ingress_hold;
           end else begin
-            open_now   = 1'b1;
-            state_next = LLR_BODY;
+            open_now      = 1'b1;
+            state_next    = LLR_BODY;
+            ready_if_room = !ingress_hold;
           end
+        end else if (head_taken) begin
+          // A schedule beat can follow at once, since can_go waited for the entry path to empty.
+          head_go_next  = can_go && checks_fresh;
+          ready_next    = can_go && checks_fresh && !head_last && head_config;
+          ready_if_room = can_go && checks_fresh && !head_last && !head_config;
+        end else if (ready_q) begin
+          ready_next    = !head_last && !ingress_hold && head_config;
+          ready_if_room = !head_last && !ingress_hold && !head_config;
         end else begin
-          ready_next = !head_taken && go && !ingress_hold && !ready_q && !port_taken;
+          ready_next = can_go;
         end
       end
 
@@ -329,12 +368,11 @@ module ingress (
       end
 
       LLR_BODY: begin
-        ready_next = !ingress_hold && space_ok
-                     && (body_left > ({9'd0, port_taken} + {9'd0, ready_q}));
+        ready_if_room = !ingress_hold;
         if (port_taken) begin
           llr_taken = 1'b1;
           if (port_last) begin
-            ready_next = 1'b0;
+            ready_if_room = 1'b0;
             if (body_left == 10'd1) begin
               commit_now = 1'b1;
             end else begin
@@ -351,8 +389,14 @@ module ingress (
         end
       end
 
+      // A first-beat mark ends the discarded packet as tlast does.
       DISCARD: begin
-        if (port_taken && port_last) begin
+        if (port_taken && port_user[1]) begin
+          post_report   = (discard_code != 3'd0);
+          capture       = 1'b1;
+          capture_taken = 1'b1;
+          state_next    = HEAD;
+        end else if (port_taken && port_last) begin
           post_report = (discard_code != 3'd0);
           state_next  = IDLE;
         end else if (presented && port_user[1]) begin
@@ -360,7 +404,7 @@ module ingress (
           capture     = 1'b1;
           state_next  = HEAD;
         end else begin
-          ready_next = junk && !ingress_hold;
+          ready_next = !ingress_hold;
         end
       end
 

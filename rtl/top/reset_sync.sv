@@ -3,23 +3,20 @@ module reset_sync (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       test_mode,
-  output logic       port_rst_n,  // asserted with the pin, released on the second edge
+  output logic       port_rst_n,  // synchronized rst_n, gates the stream handshakes
   output logic       top_rst_n,
   output logic [3:0] core_rst_n
 );
 
-  logic clear_n;
   logic synced_rst_n;
   logic internal_rst_n;
 
   // SYNCHRONIZER
-  // The clear is held off in scan, so the pin reaches no output port through it in capture.
-  assign clear_n = rst_n | test_mode;
-
-  sync_2ff_clr u_sync (
+  // rst_n is sampled like any other asynchronous input, both edges of it. An asynchronous clear here would drop the
+  // stream handshakes between clock edges, in the setup window of the neighbours' registers.
+  sync_2ff u_sync (
     .clk(clk),
-    .clear_n(clear_n),
-    .d(1'b1),
+    .d(rst_n),
     .q(synced_rst_n)
   );
 
