@@ -65,14 +65,14 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=sizes",
+      "+test=sizes,schedules",
       "+test=slots",
       "+test=limits",
       "+test=ecc",
-      "+test=errors",
+      "+test=errors,ingress_rate",
       "+test=stalls +seed=3",
       "+test=bist",
-      "+test=clk_reset",
+      "+test=clk_reset,reset_edges",
       "+test=tap_reset +seed=5",
       "+test=request_sweep",
       "+test=result_sweep"

@@ -240,3 +240,13 @@ def rewrite_busy():
 
 
 CASES["rewrite_busy"] = rewrite_busy()
+
+
+# Blocks that converge within a few iterations and leave while later ones still stream in, so that
+# both streams move at once.
+def reset_traffic():
+    steps = [Configure(0, 2, 64, 42, offset=1, iter_max=8)]
+    return steps + [Block(0xB61 + n, 0, 640, 0, awgn(5.0), 2400 + n, parity_ok=1) for n in range(16)]
+
+
+CASES["reset_traffic"] = reset_traffic()

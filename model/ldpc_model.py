@@ -152,6 +152,7 @@ class Config:
     offset: int = 1
     iter_max: int = 8
     lanes: int = LANES
+    entries: tuple = None   # a schedule of its own, in place of the graph's rows
 
     @property
     def kb(self):
@@ -167,7 +168,16 @@ class Config:
 
     @property
     def layers(self):
-        return lifted_rows(self.bg, self.zc, self.rows)
+        if self.entries is None:
+            return lifted_rows(self.bg, self.zc, self.rows)
+        layers = []
+        row = []
+        for entry in self.entries:
+            row.append((entry.column, entry.shift))
+            if entry.layer_end:
+                layers.append(tuple(row))
+                row = []
+        return tuple(layers)
 
     @property
     def banks(self):
@@ -175,6 +185,8 @@ class Config:
 
     @property
     def schedule(self):
+        if self.entries is not None:
+            return list(self.entries)
         entries = []
         for row in self.layers:
             for position, (column, shift) in enumerate(row):
@@ -186,6 +198,43 @@ class Config:
 @functools.cache
 def _cached_bank_map(bg, zc, rows, W):
     return tuple(bank_map(lifted_rows(bg, zc, rows), GRAPHS[bg][2] + rows, W))
+
+
+def layered_entries(layers, places):
+    """Schedule entries of layers of (column, shift) pairs, with places[column] = (bank, base)."""
+    entries = []
+    for row in layers:
+        for position, (column, shift) in enumerate(row):
+            bank, base = places[column]
+            entries.append(Entry(column, shift, bank, base, len(row), int(position == len(row) - 1)))
+    return tuple(entries)
+
+
+def schedule_faults(config):
+    """Rules of the schedule entry that the hardware does not check, broken by this configuration."""
+    entries = config.schedule
+    words = config.split[1]
+    faults = []
+    if not 1 <= len(entries) <= 512:
+        faults.append(f"{len(entries)} entries")
+    if len(config.layers) != config.rows:
+        faults.append(f"{len(config.layers)} layers for {config.rows} rows")
+    places = {}
+    for entry in entries:
+        if places.setdefault(entry.column, (entry.bank, entry.base)) != (entry.bank, entry.base):
+            faults.append(f"column {entry.column} in two places")
+        if entry.base * words + words > BANK_DEPTH or entry.shift >= config.zc:
+            faults.append(f"entry {entry} out of range")
+    if len(set(places.values())) != len(places):
+        faults.append("two columns share a bank and a base")
+    if set(places) != set(range(config.ncols)):
+        faults.append("columns named differ from 0 to kb + rows - 1")
+    for row in config.layers:
+        if not 1 <= len(row) <= 19 or len({column for column, _ in row}) != len(row):
+            faults.append(f"layer {row}")
+    if sum(len(row) > 16 for row in config.layers) > 4:
+        faults.append("more than four layers of over 16 circulants")
+    return faults
 
 
 # ENCODER
@@ -283,7 +332,6 @@ def decode(config, channel):
     rows = np.arange(zc)
     index = []
     for row in config.layers:
-        assert len(row) >= 2
         index.append(np.array([column * zc + (rows + shift) % zc for column, shift in row]))
     posterior = np.clip(np.asarray(channel, dtype=np.int32)[:config.ncols * zc], -CHANNEL_CLIP, CHANNEL_CLIP)
     messages = [np.zeros(positions.shape, dtype=np.int32) for positions in index]
@@ -303,12 +351,16 @@ def decode(config, channel):
             v2c = np.clip(read - old, -V2C_CLIP, V2C_CLIP)
             magnitude = np.abs(v2c)
             sign = v2c < 0
-            smallest = np.argmin(magnitude, axis=0)
-            pair = np.partition(magnitude, 1, axis=0)
-            m1, m2 = pair[0], pair[1]
-            holds_m1 = np.arange(len(positions))[:, None] == smallest[None, :]
-            c2v = np.clip(np.where(holds_m1, m2, m1) - config.offset, 0, MESSAGE_MAX)
-            c2v = np.where(sign ^ np.bitwise_xor.reduce(sign, axis=0), -c2v, c2v)
+            # A row of one edge has no second minimum and no other sign, so it sends +31 at any offset.
+            if len(positions) == 1:
+                c2v = np.full(v2c.shape, MESSAGE_MAX, dtype=np.int32)
+            else:
+                smallest = np.argmin(magnitude, axis=0)
+                pair = np.partition(magnitude, 1, axis=0)
+                m1, m2 = pair[0], pair[1]
+                holds_m1 = np.arange(len(positions))[:, None] == smallest[None, :]
+                c2v = np.clip(np.where(holds_m1, m2, m1) - config.offset, 0, MESSAGE_MAX)
+                c2v = np.where(sign ^ np.bitwise_xor.reduce(sign, axis=0), -c2v, c2v)
 
             written = np.clip(v2c + c2v, -POSTERIOR_CLIP, POSTERIOR_CLIP)
             old[:] = c2v

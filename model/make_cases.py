@@ -10,7 +10,7 @@ import cases
 import ldpc_model as model
 import packet_cases
 
-# SHORT PACKETS AND FIELD LIMITS
+# SHORT PACKETS, FIELD LIMITS AND SCHEDULES OF THEIR OWN
 cases.CASES.update(packet_cases.CASES)
 
 UNTRUSTED = 1

@@ -8,6 +8,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import cycle_model
 import ldpc_model as model
+import packet_cases
 
 
 def test_base_graph_counts():
@@ -120,3 +121,101 @@ def test_cycle_budget():
         count = cycle_model.simulate(1, 384, lanes)
         assert count.issue == 316 * 384 // lanes
         assert count.iteration + count.fill <= count.budget
+
+
+def test_own_schedule_decodes_as_graph():
+    config = model.Config(2, 52, 42, offset=1, iter_max=6)
+    places = dict(enumerate(config.banks))
+    own = model.Config(2, 52, 42, offset=1, iter_max=6, entries=model.layered_entries(config.layers, places))
+    assert own.schedule == config.schedule
+    block = model.make_block(config, 520, 0, ("awgn", 2.0), 11)
+    result = model.decode(own, block.channel)
+    assert (result.iterations, result.parity_ok) == (block.result.iterations, block.result.parity_ok)
+    assert (result.hard == block.result.hard).all()
+
+
+def test_one_edge_row_sends_31():
+    layers = [[(0, 3)], [(0, 1), (1, 2)]]
+    entries = model.layered_entries(layers, {0: (0, 0), 1: (1, 0)})
+    config = model.Config(2, 4, 2, offset=7, iter_max=1, lanes=4, entries=entries)
+    llr = np.zeros(config.ncols * 4, dtype=np.int32)
+    llr[:8] = [-15, -3, 0, 9, 5, 5, 5, 5]
+    result = model.decode(config, llr)
+    # layer 0 lifts every bit of column 0 by 31, and layer 1 then sees v(0) of 16 to 40
+    assert (result.hard[:4] == 0).all()
+
+
+def test_layer_order_changes_result():
+    rows = model.lifted_rows(1, 24)
+    places = {column: (column % 4, column // 4) for column in range(68)}
+    graph = model.Config(1, 24, 46, iter_max=2, entries=model.layered_entries(rows, places))
+    turned = model.Config(1, 24, 46, iter_max=2, entries=model.layered_entries(rows[4:] + rows[:4], places))
+    assert not model.schedule_faults(graph) and not model.schedule_faults(turned)
+    llr = np.random.default_rng(3).integers(-128, 128, 68 * 24)
+    assert (model.decode(graph, llr).hard != model.decode(turned, llr).hard).any()
+
+
+def test_schedule_cases():
+    one = packet_cases.one_circulant()[0]
+    status = one.egress[0][0][-1].data
+    assert (status >> 16 & 1, status >> 19 & 0x3F) == (1, 2)
+
+    rng = np.random.default_rng(9)
+    degrees = []
+    for _ in range(40):
+        config = packet_cases.random_schedule(rng)
+        assert not model.schedule_faults(config)
+        degrees += [len(row) for row in config.layers]
+    assert degrees.count(1) > len(degrees) // 5 and max(degrees) >= 17
+
+
+def test_schedule_faults_found():
+    layers = [[(0, 1), (1, 2)], [(1, 0), (2, 9)]]
+    config = model.Config(2, 8, 2, lanes=8, entries=model.layered_entries(layers, {0: (0, 0), 1: (0, 0), 2: (1, 0)}))
+    faults = model.schedule_faults(config)
+    assert "two columns share a bank and a base" in faults
+    assert any("out of range" in fault for fault in faults)
+    assert "columns named differ from 0 to kb + rows - 1" in faults
+
+
+def packet_schedules(beats):
+    """(lanes, words, entries) of every configuration packet among the beats, entries as (column, shift, degree)."""
+    found = []
+    for n, beat in enumerate(beats):
+        if beat.user != 0b11:
+            continue
+        header = beat.data
+        length = header >> 39 & 0x3FF
+        words = [beats[n + 1 + e // 8].data >> 32 * (e % 8) & 0xFFFFFFFF for e in range(length)]
+        entries = [(word & 0x7F, word >> 7 & 0x1FF, word >> 23 & 0x1F) for word in words]
+        found.append((header >> 17 & 0x3F, header >> 13 & 0xF, entries))
+    return found
+
+
+def test_last_entry_cases():
+    for column, step in enumerate(packet_cases.last_entry()):
+        (_, _, entries), = packet_schedules(step.ingress)
+        named = [entry[0] for entry in entries]
+        assert named[-1] == column and named.count(column) == 1
+
+
+def test_idle_lanes_cases():
+    for step in packet_cases.idle_lanes():
+        (lanes, words, entries), = packet_schedules(step.ingress)
+        assert lanes < 32
+        single = [shift for _, shift, degree in entries if degree == 1]
+        assert len(single) == 4 and all(1 <= shift // words <= lanes // 2 for shift in single)
+
+
+def test_measurement_cases():
+    step, = packet_cases.iteration_maps()
+    schedules = packet_schedules(step.ingress)
+    maps = 2 + packet_cases.RANDOM_MAPS + packet_cases.RANDOM_ORDERS
+    assert len(schedules) == 2 * maps == len(step.egress)
+    graph = [(column, shift) for row in model.lifted_rows(1, 384) for column, shift in row]
+    assert all(sorted(entry[:2] for entry in entries) == sorted(graph) for _, _, entries in schedules)
+    orders = {tuple(entry[:2] for entry in entries) for _, _, entries in schedules}
+    assert len(orders) == 1 + packet_cases.RANDOM_ORDERS
+
+    step, = packet_cases.throughput()
+    assert len(packet_schedules(step.ingress)) == 2 and len(step.egress) == 48

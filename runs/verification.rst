@@ -25,7 +25,8 @@ Verilator and runs its 12 runs. All 16 items pass::
 
 The workload run measures the iteration from the latency of blocks that run to their limit at 4 and 8 iterations. The
 reference cycle model gives 3,944 for the same case, and the core bench (``tests/core/run.sh``) measures 3,944 inside
-the partition. The 123 cycles between the two are not explained yet. Small lifting sizes with W = 1 run about 8% slower
+the partition, as does a single block at the ports; the workload's 123 more come from a block that waits for
+dispatch ("Measured cycle figures" below). Small lifting sizes with W = 1 run about 8% slower
 in the RTL than in the model, because the next layer's schedule entries are not always fetched in time.
 
 The first version of the request sweep expected no BIST after a clk reset that falls inside a BIST request. The RTL
@@ -70,3 +71,153 @@ the checks below were added it read 99.49% of lines (1,931 of 1,941) and 97.41% 
 The two lines left are the unused codes of the ingress and egress state registers, which no input reaches. The
 twelve runs take 35.6 s of simulation together, against the 40 s that the sign-off command asks for, so there is little room
 for more. The same three mutants survive. Coverage now runs in CI.
+
+Tests of the RTL fixes
+----------------------
+
+Each fault mended in ``rtl/`` after 1c3363a has a test in the bench, run by ``signoff run signoff/ldpc_cluster.toml
+--only design,bench -j 4`` in worktrees of the commits named below with the new ``tb``, ``model``, ``tests/cases``
+and ``design.json`` copied in. The sign-off command allows 12 bench runs, so the new tests share runs with old ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test (run)
+     - What it checks
+     - Before the fix
+     - After
+   * - ``one_circulant`` (``sizes,schedules``)
+     - a one-circulant layer ahead of layers of 8, 2 and 3 circulants, base graph 2 columns, Zc = 8, 2 lanes, 2
+       iterations, typed in from the failing input
+     - 1c3363a: bit 26 wrong, ``parity_ok`` 0
+     - 0173989: passes
+   * - ``random_schedules`` (``sizes,schedules``)
+     - 32 seeded small blocks, about a third of the layers of one circulant, some of 17 to 19, random order and map
+     - 1c3363a: 5 of 32 blocks wrong; 0173989: 3 of 32
+     - 51d78e5: passes
+   * - ``wide_rows_last`` (``sizes,schedules``)
+     - BG1, Zc = 384, rows 4 to 45 and then 0 to 3, offsets 0 to 2, 3 iterations, each also in graph order
+     - 1c3363a: the 3 reordered blocks wrong (128 to 132 of 133 beats), graph order right
+     - 0173989: passes
+   * - ``ingress_rate`` (``errors,ingress_rate``)
+     - headers taken by edge 2, body beats one an edge, discarded packets (a) to (e) one beat an edge, blocks 819
+       cycles apart
+     - 1c3363a: 13 misses (headers at edge 7, discarded beats one in three cycles, blocks 826 apart)
+     - 5febdfa: passes
+   * - ``reset_edges`` (``clk_reset,reset_edges``)
+     - ``rst_n`` falls 1, 30, 250, 500, 750 and 970 ps before an edge while both streams move; both handshake
+       outputs change only at rising edges and are low from the third edge with ``rst_n`` low through the fifth with
+       ``rst_n`` high
+     - 1c3363a: both outputs change between edges at all six offsets
+     - 5febdfa: passes
+
+The edge check of ``reset_edges`` watches every run after the first reset, so ``clk_reset`` fails on 1c3363a as well.
+``random_schedules`` found two faults that the first core fix left: the idle lanes' messages of a one-edge row and the
+column walk's preload, both mended in 51d78e5 (``idle_lanes`` and ``last_entry`` below). At 5febdfa with these tests
+the bench passes 16 of 16 items.
+
+Schedules of their own
+----------------------
+
+Two directed cases in the ``sizes,schedules`` run check schedules that are not a 5G base graph's. Both are decoded by
+the reference model (``model/packet_cases.py``) and add about 2,000 cycles to the run.
+
+- ``last_entry``: three BG2 jobs at Zc = 64 whose last schedule entry names column 0, 1 or 2, the only entry of that
+  column, at a place that the job before gives to another column. The bench sends each block once the one before
+  has left, so all three run on core 0.
+- ``idle_lanes``: two BG2 jobs on 8 and 16 lanes (Zc = 40 and 64), three iterations, with four one-circulant layers
+  on information columns between wider layers. Every one-edge shift holds a lane rotation of 1 to P / 2, so the
+  inverse rotation moves lanes both ways.
+
+We ran them with ``scripts/measure.sh schedules sizes,schedules`` in worktrees of the core fixes, which differ only in
+``rtl/core``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - 0173989
+     - 51d78e5 and 3cfd829
+   * - ``idle_lanes``
+     - fails, 6 of 8 and 6 of 11 egress beats wrong
+     - passes
+   * - ``random_schedules``
+     - fails, blocks 0b42, 0b52 and 0b5b
+     - passes
+   * - ``last_entry``
+     - passes
+     - passes
+
+``last_entry`` passes before the fix as well, because the fault cannot be reached at the ports. The core read a
+stale location only when the last schedule entry and the first LLR word came in adjacent cycles, and dispatch sends
+the first LLR word 8 cycles after the last entry (seen in the core's table writes on a copy of the RTL with
+``$display`` added). The partition's own testbench, which drives the core directly, is where that fault showed. The
+case stays as a check of the rule.
+
+Measured cycle figures
+----------------------
+
+``scripts/measure.sh`` builds the testbench with Verilator in ``build/measure`` and runs its tests
+``iteration_maps``, ``throughput`` and ``ingress_figures``, which design.json leaves out. Every figure below is taken
+at the ports of ``ldpc_cluster`` with a 1 ns clock, on the RTL of commit 3cfd829 (the same figures on 51d78e5). The
+cases are BG1 at Zc = 384 with 32 lanes and W = 12, and uniform random LLRs, so that no block stops early.
+
+The iteration is measured as in the workload run, from the latency (``tlast`` of the LLR packet to the status beat)
+of one block at 2 and one at 6 iterations, divided by 4. Each block goes into an idle cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank map
+     - Cycles an iteration
+   * - default (bank = column mod 4, base = column / 4)
+     - 4,217
+   * - default, circulants of each layer in random order (4 seeds)
+     - 4,204 to 4,260
+   * - ``bank_map`` of the reference model
+     - 3,944
+   * - random legal maps (8 seeds)
+     - 4,194 to 4,300, none over 4,300
+
+``bank_map`` gives the 3,944 cycles of the cycle model and of the core bench. The workload run's 4,067 comes from
+the same map, but its four first blocks go in back to back. Outside its iterations the block at 8 iterations takes
+3,293 cycles of latency and the one at 4 takes 2,799, against 2,697 for a block alone. We take the difference to be
+the wait behind the dispatch of the blocks ahead, and it adds 123 cycles to the workload figure.
+
+The throughput is taken from 24 blocks at 5 iterations sent back to back to four cores, over the 16 status beats
+that follow the fifth block's: (t(21) - t(5)) / 16. From the first block on, each core repeats its four-block
+period to the cycle, and the cores finish 2,333 cycles apart, the time dispatch takes to load one core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank map
+     - Cycles a block
+     - Gbit/s at 1 GHz (8,448 bits a block)
+   * - ``bank_map``
+     - 5,511.5
+     - 1.533
+   * - default
+     - 5,853.75
+     - 1.443
+
+Ingress was timed with the cluster otherwise idle: a configuration packet of 40 schedule beats and then the header of
+an LLR packet, offered in the cycle after ``tlast``. Edges count from the first rising edge at which a beat is offered
+(edge 0). We timed the ingress of commit 3cfd829 and the reworked ``rtl/top/ingress.sv`` of the working tree
+(md5 352220d6fa48ed591bad89a874324916).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 3cfd829
+     - reworked ingress
+   * - edge at which the configuration header is taken
+     - 7
+     - 2
+   * - cycles between schedule beats taken
+     - 11
+     - 11
+   * - edge at which the LLR header after ``tlast`` is taken
+     - 13
+     - 8

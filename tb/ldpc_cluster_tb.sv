@@ -13,8 +13,11 @@ module ldpc_cluster_tb;
   localparam int CLK_RESET_CYCLES = 16;
   localparam real TAP_RESET_NS = 40.0;
   localparam real TCK_PERIOD_NS = 20.0;
-  localparam int QUIET_SAMPLES = 4;
+  localparam int CLOSING_EDGES = 2;
+  localparam int QUIET_SAMPLES = 5;
   localparam int HEADER_CHECK_CYCLES = 2;
+  localparam int BLOCK_INTERVAL = 819;
+  localparam int DISCARD_BEATS = 300;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BIST_CTRL = 4'b0010;
@@ -42,6 +45,7 @@ module ldpc_cluster_tb;
   int unsigned seed = 1;
   int          failures = 0;
   longint      watchdog_cycles = 200000;
+  longint      watchdog_start = 0;
 
   // CLOCKS
   real    clk_period_ns = 1.0;
@@ -157,7 +161,7 @@ module ldpc_cluster_tb;
   endtask
 
   always @(posedge clk) begin
-    if (cycle == watchdog_cycles) begin
+    if (cycle - watchdog_start == watchdog_cycles) begin
       miss($sformatf("watchdog after %0d cycles", watchdog_cycles));
       finish_run();
     end
@@ -178,16 +182,16 @@ module ldpc_cluster_tb;
   endfunction
 
   // RESET WINDOW
-  // Samples at the edges after the first one with rst_n low, through the fourth edge
-  // after rst_n rises, must show both handshake outputs low. The rule is one of functional
-  // mode, since test_mode bypasses the reset synchronizer that drives the port registers.
+  // Samples from the third edge with rst_n low through the fifth edge with rst_n high must show
+  // both handshake outputs low. The rule is one of functional mode, since test_mode bypasses the
+  // reset synchronizer that gates the ports.
   logic reset_seen = 1'b0;
-  logic reset_sampled = 1'b0;
+  int   low_edges = 0;
   int   quiet_left = 0;
   logic quiet_reported = 1'b0;
 
   always @(posedge clk) begin
-    if ((reset_sampled || quiet_left > 0) && (s_axis_tready || m_axis_tvalid) && !test_mode) begin
+    if ((low_edges >= CLOSING_EDGES || quiet_left > 0) && (s_axis_tready || m_axis_tvalid) && !test_mode) begin
       if (!quiet_reported) begin
         miss($sformatf("s_axis_tready %b m_axis_tvalid %b in the reset window (%0d samples before the end)",
                        s_axis_tready, m_axis_tvalid, quiet_left));
@@ -199,13 +203,42 @@ module ldpc_cluster_tb;
       miss("handshake output unknown after reset");
     end
 
-    reset_sampled <= !rst_n;
     if (!rst_n) begin
+      low_edges      <= low_edges + 1;
       reset_seen     <= 1'b1;
-      quiet_left     <= QUIET_SAMPLES;
+      quiet_left     <= low_edges >= CLOSING_EDGES ? QUIET_SAMPLES : 0;
       quiet_reported = 1'b0;
-    end else if (quiet_left > 0) begin
-      quiet_left <= quiet_left - 1;
+    end else begin
+      low_edges <= 0;
+      if (quiet_left > 0) begin
+        quiet_left <= quiet_left - 1;
+      end
+    end
+  end
+
+  // HANDSHAKE EDGES
+  // Neighbours sample s_axis_tready and m_axis_tvalid at the rising edge of clk, so both may change
+  // only in the time step of a rising edge, also when rst_n falls or rises between edges. Test mode
+  // is left out, since the tester then drives rst_n in step with clk.
+  realtime    last_rise = 0.0;
+  logic       edges_armed = 1'b0;
+  logic [1:0] handshake_seen = 2'b00;
+
+  always @(posedge clk) begin
+    last_rise = $realtime;
+    if (reset_seen && rst_n) begin
+      edges_armed = 1'b1;
+    end
+  end
+
+  always @(s_axis_tready or m_axis_tvalid) begin
+    if ({s_axis_tready, m_axis_tvalid} !== handshake_seen) begin
+      if (edges_armed && !test_mode && $realtime != last_rise) begin
+        miss($sformatf("s_axis_tready %b m_axis_tvalid %b changed to %b %b %0d ps after a rising edge of clk",
+                       handshake_seen[1], handshake_seen[0], s_axis_tready, m_axis_tvalid,
+                       int'(($realtime - last_rise) * 1000.0)));
+      end
+      handshake_seen = {s_axis_tready, m_axis_tvalid};
     end
   end
 
@@ -400,6 +433,8 @@ module ldpc_cluster_tb;
     end
   endtask
 
+  int line_waited = 0;
+
   task automatic send_line(input int index);
     logic [259:0] line;
     int           waited;
@@ -426,6 +461,7 @@ module ldpc_cluster_tb;
     end
     note_sent(index, waited, gap);
     ingress_next = index + 1;
+    line_waited = waited;
 
     @(negedge clk);
     s_axis_tvalid = 1'b0;
@@ -1471,18 +1507,392 @@ module ldpc_cluster_tb;
     run_case("after_bist", 100000);
   endtask
 
-  // MAIN
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    random_state ^= seed * 32'h2545F491;
-    if (random_state == 0) begin
-      random_state = 1;
+  // SCHEDULES
+  // Each block goes in with the configuration ahead of it once the one before has left, so every
+  // block finds the cluster idle and goes to core 0.
+  task automatic run_case_in_turn(input string name, input longint limit);
+    int left;
+    load_case(name);
+    left = packet_count;
+    while (ingress_next < ingress_count && left > 0) begin
+      send_lines(ingress_next, packet_end(first_header(ingress_next, 1'b0)));
+      left--;
+      wait_left(left, limit);
+    end
+    wait_packets(limit);
+  endtask
+
+  task automatic run_schedules();
+    watchdog_cycles = 300000;
+
+    // columns 0 to 2 named last, and one-edge layers rotated over fewer than 32 lanes
+    run_case_in_turn("last_entry", 20000);
+    run_case("idle_lanes", 20000);
+
+    // a layer of one circulant ahead of wider ones
+    run_case("one_circulant", 20000);
+    run_case("random_schedules", 100000);
+
+    // the four 19-edge rows decoded last, then in graph order
+    run_case("wide_rows_last", 150000);
+  endtask
+
+  // INGRESS RATE
+  // Edges are counted as the neighbour sees them, from the first rising edge at which a header is
+  // offered (edge 0), and a beat counts as lost for every edge at which it waited.
+  task automatic send_timed(input int first, output int header_edge, output int lost, output longint header_cycle);
+    int last;
+    last = packet_end(first);
+    send_line(first);
+    header_edge = line_waited;
+    header_cycle = cycle;
+    lost = 0;
+    for (int i = first + 1; i <= last; i++) begin
+      send_line(i);
+      lost += line_waited;
+    end
+  endtask
+
+  task automatic wait_left(input int left, input longint limit);
+    longint start;
+    start = cycle;
+    while (waiting_count > left && cycle - start < limit) begin
+      @(posedge clk);
+    end
+    if (waiting_count > left) begin
+      miss($sformatf("case %s: %0d packets still due after %0d cycles", case_name, waiting_count, limit));
+    end
+  endtask
+
+  // Packets of case ingress_rate in order: configuration of slot 0, block A, then the discarded
+  // kinds (a) invalid slot, (b) K' of 0, (c) 40 beats too many, (d) iter_max of 0, then blocks B
+  // and C. Schedule beats pass at the schedule store's rate, and block A's header waits for the
+  // last entries, so these two figures are reported and not judged.
+  task automatic run_ingress_rate();
+    string  names [6] = '{"configuration", "block A", "packet (a)", "packet (b)", "packet (c)", "packet (d)"};
+    int     header;
+    int     header_edge;
+    int     lost;
+    longint taken;
+    longint taken_first;
+    int     first;
+    watchdog_cycles = 250000;
+
+    load_case("ingress_rate");
+    header = 0;
+    for (int p = 0; p < 6; p++) begin
+      if (p >= 3) begin
+        idle_cycles(20);
+      end
+      send_timed(header, header_edge, lost, taken);
+      note($sformatf("%s: header taken at edge %0d, %0d edges lost in %0d beats after it", names[p], header_edge, lost,
+                     ingress_next - header - 1));
+      if (p != 1 && header_edge > HEADER_CHECK_CYCLES) begin
+        miss($sformatf("%s: header taken at edge %0d of an idle ingress", names[p], header_edge));
+      end
+      if (p != 0 && lost != 0) begin
+        miss($sformatf("%s: %0d edges lost after the header", names[p], lost));
+      end
+      header = ingress_next;
+    end
+    wait_left(2, 100000);
+
+    // Two blocks back to back into idle cores. Block C's body fills staging while block B still
+    // drains from it, so its lost edges are reported and not judged.
+    send_timed(header, header_edge, lost, taken_first);
+    note($sformatf("block B: header taken at edge %0d, %0d edges lost", header_edge, lost));
+    if (header_edge > HEADER_CHECK_CYCLES || lost != 0) begin
+      miss($sformatf("block B: header at edge %0d and %0d edges lost", header_edge, lost));
+    end
+    send_timed(ingress_next, header_edge, lost, taken);
+    note($sformatf("block C: header taken at edge %0d, %0d edges lost, %0d cycles after that of block B", header_edge, lost,
+                   taken - taken_first));
+    if (header_edge > HEADER_CHECK_CYCLES || taken - taken_first > BLOCK_INTERVAL) begin
+      miss($sformatf("block C: header at edge %0d, %0d cycles after that of block B (at most %0d)", header_edge,
+                     taken - taken_first, BLOCK_INTERVAL));
+    end
+    wait_packets(100000);
+
+    // (e) beats without a first-beat mark after a reset, counted from the first edge with rst_n high
+    clk_reset(CLK_RESET_CYCLES);
+    first = first_header(0, 1'b0) + 1;
+    send_line(first);
+    note($sformatf("packet (e): first beat after the reset taken at edge %0d with rst_n high", line_waited + 1));
+    lost = 0;
+    for (int i = first + 1; i < first + DISCARD_BEATS; i++) begin
+      send_line(i);
+      lost += line_waited;
+    end
+    note($sformatf("packet (e): %0d edges lost in the %0d beats after the first", lost, DISCARD_BEATS - 1));
+    if (lost != 0) begin
+      miss($sformatf("packet (e): %0d edges lost in %0d discarded beats", lost, DISCARD_BEATS - 1));
     end
 
-    start_up(test_name == "tap_reset");
+    // a header after the discarded beats
+    drop_expected("a clk reset");
+    run_case("after_bist", 60000);
+  endtask
 
-    case (test_name)
+  // RESET BETWEEN EDGES
+  logic stop_sending = 1'b0;
+
+  // After a stop the current packet is finished, so that ingress is left between packets.
+  task automatic send_until_stopped();
+    for (int i = ingress_next; i < ingress_count; i++) begin
+      send_line(i);
+      if (stop_sending && ingress_lines[i][256]) begin
+        break;
+      end
+    end
+  endtask
+
+  // rst_n falls offset_ps before a rising edge, in the cycle after an edge at which both streams
+  // moved and with ingress inside a packet body, and rises offset_ps before the 17th edge. Both
+  // outputs are sampled at each edge, L0 being the first edge with rst_n low and H1 the first with
+  // rst_n high again.
+  task automatic reset_between_edges(input int offset_ps);
+    int  tries;
+    int  low_from;
+    int  open_at;
+    logic [259:0] line;
+    tries = 0;
+    low_from = -1;
+    open_at = -1;
+
+    forever begin
+      @(negedge clk);
+      #(0.05);
+      line = ingress_lines[ingress_next];
+      if (s_axis_tvalid && s_axis_tready && m_axis_tvalid && m_axis_tready && !line[258] && !line[256]
+          && ingress_next + 1 < ingress_count && !ingress_lines[ingress_next + 1][258] && !ingress_lines[ingress_next + 1][256]) begin
+        break;
+      end
+      tries++;
+      if (tries == 100000 || ingress_next + 1 >= ingress_count) begin
+        miss($sformatf("reset %0d ps before an edge: the two streams never moved together", offset_ps));
+        stop_sending = 1'b1;
+        return;
+      end
+    end
+
+    @(posedge clk);
+    #(clk_period_ns - offset_ps / 1000.0);
+    rst_n = 1'b0;
+    stop_sending = 1'b1;
+    for (int e = 0; e < CLK_RESET_CYCLES; e++) begin
+      @(posedge clk);
+      if (low_from < 0 && !s_axis_tready && !m_axis_tvalid) begin
+        low_from = e;
+      end
+    end
+    #(clk_period_ns - offset_ps / 1000.0);
+    rst_n = 1'b1;
+
+    for (int e = 1; e <= 20 && open_at < 0; e++) begin
+      @(posedge clk);
+      if (s_axis_tready) begin
+        open_at = e;
+      end
+    end
+    note($sformatf("rst_n fell and rose %0d ps before an edge: both outputs low from L%0d, s_axis_tready high again at H%0d",
+                   offset_ps, low_from, open_at));
+    if (low_from < 0) begin
+      miss($sformatf("reset %0d ps before an edge: the outputs were never both low", offset_ps));
+    end
+  endtask
+
+  task automatic run_reset_edges();
+    int offsets_ps [6] = '{30, 500, 1, 250, 750, 970};
+    watchdog_cycles = 300000;
+
+    foreach (offsets_ps[i]) begin
+      load_case("reset_traffic");
+      stop_sending = 1'b0;
+      fork
+        send_until_stopped();
+        reset_between_edges(offsets_ps[i]);
+      join
+      drop_expected("a clk reset");
+
+      // the cluster decodes after each reset
+      idle_cycles(20);
+      run_case("after_bist", 60000);
+    end
+  endtask
+
+  // MEASUREMENTS
+  // These runs give the figures of the documents. They are left out of design.json because they
+  // would double the simulation time of its runs, and scripts/measure.sh builds the bench and runs them.
+  localparam int RANDOM_MAPS = 8;
+  localparam int RANDOM_ORDERS = 4;
+  localparam int STEADY_BLOCKS = 16;
+  localparam int BLOCK_BITS = 8448;
+
+  function automatic logic [15:0] expected_tag(input int p);
+    return egress_lines[packet_first[p] + packet_beats[p] - 1][15:0];
+  endfunction
+
+  // The case's one LLR packet goes out again under the tag of expected packet p.
+  task automatic send_block_as(input int header, input int p, input logic [2:0] slot);
+    ingress_lines[header][15:0] = expected_tag(p);
+    ingress_lines[header][18:16] = slot;
+    send_lines(header, packet_end(header));
+  endtask
+
+  // Each map configures slots 0 and 1 at two iteration limits, and its two blocks go in one after
+  // the other into an idle cluster. A block's latency runs from its tlast to its status beat, as
+  // in the workload run.
+  task automatic run_iteration_maps();
+    int          header;
+    int          config_line;
+    int          maps;
+    longint      latency [2];
+    int          iterations [2];
+    int          slope;
+    int          lowest;
+    int          highest;
+    int          over;
+    string       name;
+    logic [15:0] tag;
+    watchdog_cycles = 2000000;
+
+    load_case("iteration_maps");
+    header = first_header(0, 1'b0);
+    config_line = first_header(0, 1'b1);
+    maps = packet_count / 2;
+    lowest = 0;
+    highest = 0;
+    over = 0;
+
+    for (int m = 0; m < maps; m++) begin
+      for (int k = 0; k < 2; k++) begin
+        send_lines(config_line, packet_end(config_line));
+        config_line = packet_end(config_line) + 1;
+      end
+      for (int k = 0; k < 2; k++) begin
+        send_block_as(header, 2 * m + k, 3'(k));
+        wait_left(packet_count - 2 * m - k - 1, 100000);
+        tag = expected_tag(2 * m + k);
+        latency[k] = block_done_cycle.exists(tag) ? block_done_cycle[tag] - block_end_cycle[tag] : 0;
+        iterations[k] = block_status.exists(tag) ? int'(block_status[tag][24:19]) : 0;
+      end
+      if (iterations[1] <= iterations[0]) begin
+        miss($sformatf("map %0d: iterations %0d and %0d", m, iterations[0], iterations[1]));
+        continue;
+      end
+      slope = int'((latency[1] - latency[0]) / (iterations[1] - iterations[0]));
+
+      if (m == 0) begin
+        name = "default";
+      end else if (m == 1) begin
+        name = "bank_map";
+      end else if (m < 2 + RANDOM_MAPS) begin
+        name = $sformatf("random_map_%0d", m - 2);
+        lowest = (lowest == 0 || slope < lowest) ? slope : lowest;
+        highest = (slope > highest) ? slope : highest;
+        over += int'(slope > ITERATION_BUDGET);
+      end else begin
+        name = $sformatf("random_order_%0d", m - 2 - RANDOM_MAPS);
+      end
+      $display("FIGURE iteration_cycles_%s %0d", name, slope);
+      note($sformatf("%s: latencies %0d and %0d at %0d and %0d iterations", name, latency[0], latency[1], iterations[0],
+                     iterations[1]));
+      if (m < 2 && slope > ITERATION_BUDGET) begin
+        miss($sformatf("%s: %0d cycles an iteration, budget %0d", name, slope, ITERATION_BUDGET));
+      end
+    end
+    $display("FIGURE iteration_cycles_random_map_lowest %0d", lowest);
+    $display("FIGURE iteration_cycles_random_map_highest %0d", highest);
+    $display("FIGURE iteration_cycles_random_map_over_budget %0d", over);
+    wait_packets(100000);
+  endtask
+
+  // Blocks back to back into four cores, first with the bank map of slot 0 and then with that of
+  // slot 1. The rate is taken over STEADY_BLOCKS status beats from that of the fifth block, so that
+  // every core has taken a block from a full staging memory and further blocks still follow.
+  task automatic run_throughput();
+    string  names [2] = '{"bank_map", "default"};
+    int     header;
+    int     per_map;
+    longint done [$];
+    longint span;
+    watchdog_cycles = 1000000;
+
+    load_case("throughput");
+    header = first_header(0, 1'b0);
+    send_lines(0, header - 1);
+    per_map = packet_count / 2;
+
+    for (int m = 0; m < 2; m++) begin
+      for (int p = m * per_map; p < (m + 1) * per_map; p++) begin
+        send_block_as(header, p, 3'(m));
+      end
+      wait_left(packet_count - (m + 1) * per_map, 200000);
+
+      done.delete();
+      for (int p = m * per_map; p < (m + 1) * per_map; p++) begin
+        if (block_done_cycle.exists(expected_tag(p))) begin
+          done.push_back(block_done_cycle[expected_tag(p)]);
+        end
+      end
+      done.sort();
+      if (done.size() != per_map || per_map < STEADY_BLOCKS + 8) begin
+        miss($sformatf("%s: %0d of %0d blocks left, %0d needed", names[m], done.size(), per_map, STEADY_BLOCKS + 8));
+        continue;
+      end
+      foreach (done[i]) begin
+        note($sformatf("%s: block %0d left at cycle %0d", names[m], i, done[i]));
+      end
+      span = done[4 + STEADY_BLOCKS] - done[4];
+      $display("FIGURE block_cycles_%s %0d.%02d", names[m], span / STEADY_BLOCKS, (span % STEADY_BLOCKS) * 100 / STEADY_BLOCKS);
+      $display("FIGURE throughput_gbps_%s %0.3f", names[m], real'(BLOCK_BITS) * STEADY_BLOCKS / real'(span));
+    end
+    wait_packets(100000);
+  endtask
+
+  // A configuration packet into an idle cluster, beat by beat, then the header of the block
+  // behind it offered in the cycle after tlast.
+  task automatic run_ingress_figures();
+    int first;
+    int last;
+    int beat_cycles;
+    int lowest;
+    int highest;
+    int total;
+    watchdog_cycles = 100000;
+
+    load_case("ingress_rate");
+    first = first_header(0, 1'b1);
+    last = packet_end(first);
+    send_line(first);
+    $display("FIGURE config_header_edge %0d", line_waited);
+
+    lowest = 0;
+    highest = 0;
+    total = 0;
+    for (int i = first + 1; i <= last; i++) begin
+      send_line(i);
+      beat_cycles = line_waited + 1;
+      if (i > first + 1) begin
+        lowest = (lowest == 0 || beat_cycles < lowest) ? beat_cycles : lowest;
+        highest = (beat_cycles > highest) ? beat_cycles : highest;
+        total += beat_cycles;
+      end
+    end
+    $display("FIGURE schedule_beat_cycles_lowest %0d", lowest);
+    $display("FIGURE schedule_beat_cycles_highest %0d", highest);
+    $display("FIGURE schedule_beat_cycles_mean %0.2f", real'(total) / real'(last - first - 1));
+
+    send_line(last + 1);
+    $display("FIGURE header_after_config_edge %0d", line_waited);
+    send_lines(ingress_next, packet_end(ingress_next));
+    wait_left(packet_count - 1, 100000);
+    drop_expected("the end of the measurement");
+  endtask
+
+  task automatic run_test(input string name);
+    watchdog_start = cycle;
+    case (name)
       "workload":      run_workload();
       "sizes":         run_sizes();
       "slots":         run_slots();
@@ -1495,8 +1905,38 @@ module ldpc_cluster_tb;
       "tap_reset":     run_tap_reset();
       "request_sweep": run_request_sweep();
       "result_sweep":  run_result_sweep();
-      default:         miss($sformatf("unknown test %s", test_name));
+      "schedules":     run_schedules();
+      "ingress_rate":  run_ingress_rate();
+      "reset_edges":   run_reset_edges();
+      "iteration_maps":  run_iteration_maps();
+      "throughput":      run_throughput();
+      "ingress_figures": run_ingress_figures();
+      default:         miss($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state ^= seed * 32'h2545F491;
+    if (random_state == 0) begin
+      random_state = 1;
+    end
+
+    start_up(test_name == "tap_reset");
+
+    // A run may name several tests, separated by commas, which follow one another.
+    begin
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name.getc(i) == ",") begin
+          run_test(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    end
 
     idle_cycles(200);
     finish_run();
