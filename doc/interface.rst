@@ -149,7 +149,7 @@ A configuration packet writes one of eight schedule slots.
    * - 28:23
      - ``rows``
      - 1 to 46 (BG1), 1 to 42 (BG2)
-     - layers decoded, the first ``rows`` rows of the base graph
+     - layers decoded, for a 5G code the first ``rows`` rows of the base graph
    * - 32:29
      - ``offset``
      - 0 to 15
@@ -195,11 +195,16 @@ last beat carries ``tlast``. Bits beyond the last entry are ignored.
      - reserved
      - zero
 
-Entries come layer by layer in decoding order. A column keeps one ``bank`` and
-``base`` in all its entries, no two columns share a bank and a base, and
-``base`` x W + W is at most 256. These rules are not checked by the hardware. The
-reference model computes the bank map that spreads each layer over the four
-banks (``model/ldpc_model.py``, function ``bank_map``).
+Entries come layer by layer in decoding order. The layers may come in any order,
+and the schedule need not be that of a 5G base graph. It holds ``rows`` layers,
+and none of them names a column twice. Every column block that the LLR packet
+carries (0 to kb + ``rows`` - 1) appears in the schedule, and no other, so a 5G
+schedule needs ``rows`` of at least 4. At most four layers have more than 16
+circulants. A column keeps one ``bank`` and ``base`` in all its entries, no two
+columns share a bank and a base, and ``base`` x W + W is at most 256. These
+rules are not checked by the hardware, and the outcome of a schedule that breaks
+one is undefined. The reference model computes the bank map that spreads each
+layer over the four banks (``model/ldpc_model.py``, function ``bank_map``).
 
 Accepting a configuration header makes its slot invalid, and the slot becomes
 valid again at ``tlast``. The packet is discarded without a report, and the slot
@@ -207,7 +212,16 @@ stays invalid, when ``lanes`` x ``words`` differs from ``zc``, a field is out of
 range, or ``tlast`` is not on beat ceil(``sched_len`` / 8).
 
 Ingress checks each header before it accepts it, so ``s_axis_tready`` can be low
-for up to two cycles at the start of every packet.
+for up to two cycles at the start of every packet. A header that follows
+discarded beats directly (beats without ``tuser[1]`` after a reset, or a
+discarded packet without ``tlast``) is taken at once and checked in the next two
+cycles, while ``tready`` stays low. Ingress writes the eight entries of each
+schedule beat into the schedule store one a cycle before it takes the next beat,
+so it takes one schedule beat every 11 cycles. It takes them more slowly while
+dispatch streams a schedule from the same schedule macro (slots 0 to 3 share
+one, slots 4 to 7 the other). A header that follows the packet's ``tlast``
+waits until the last entries are written, 4 cycles more than the entries of the
+last beat.
 
 LLR packet
 ~~~~~~~~~~
@@ -321,7 +335,8 @@ iteration, layer and row r, with columns j of the row's circulants:
 
 A sign is 1 for a negative value. A value of 0 counts as positive, and the hard
 decision of L is 1 when L is negative. Where two entries share the smallest
-magnitude, m1 and m2 are equal, so the choice between them changes nothing.
+magnitude, m1 and m2 are equal, so the choice between them changes nothing. A
+row of one edge has no second minimum, so its c_new is +31.
 Check messages stay within 31, so a posterior or a v(j) that saturates at 127
 keeps its sign and a magnitude above the largest message. This avoids the sign
 errors that saturation causes where messages can be as large as the posterior.
@@ -379,7 +394,8 @@ Reset
      - aborts every decode, empties staging and egress, invalidates all schedule slots and core records, clears the BIST state on the ``clk`` side
    * - ``trst_n`` low
      - 40 ns (two ``tck`` periods); ``tck`` may be stopped
-     - TAP to Test-Logic-Reset, instruction IDCODE, a pending BIST request dropped
+     - TAP to Test-Logic-Reset, instruction IDCODE, ``TEST_CTRL`` cleared, a BIST request that has not yet
+       left the TAP dropped and one that has left served
 
 A reset of ``clk`` alone leaves the TAP and its copy of the BIST result alone.
 A start request that is still pending in the TAP is therefore served after the
@@ -389,14 +405,24 @@ It also leaves the 160-bit BIST result register of the ``clk`` domain alone,
 which is cleared only when a BIST start is accepted. An egress packet cut by
 the reset is left open, and the sink discards it at the next first-beat mark.
 After the reset, ingress discards beats until one that carries ``tuser[1]``.
-``s_axis_tready`` and ``m_axis_tvalid`` are low from the first rising edge of
-``clk`` with ``rst_n`` low until 4 cycles after ``rst_n`` rises.
+``s_axis_tready`` and ``m_axis_tvalid`` change only just after rising edges of
+``clk``. They are low at every rising edge from the third with ``rst_n`` low
+through the fifth with ``rst_n`` high. Since ``rst_n`` is asynchronous, a change
+in the setup window of an edge can count from the next edge.
 
 A reset of ``tck`` alone leaves decoding and a running BIST alone. It clears the
 TAP's result-valid flag, which is set again from the ``clk`` side's done flag,
 so a completed result stays readable. The TAP's 160-bit copy is not reset. After
 a reset of ``clk`` followed by one of ``tck``, done is low and result-valid stays
-0 until the next BIST completes.
+0 until the next BIST completes. Because a TAP reset clears ``TEST_CTRL`` at
+once, asynchronously to ``clk``, the TAP is reset during a decode or a BIST only
+with ``TEST_CTRL`` at 0.
+
+``rst_n`` does not clear ``TEST_CTRL``, which can come up with ``ecc_flip1`` or
+``ecc_flip2`` set. Every schedule written would then carry flipped bits, and
+every block would report a corrected error or error code 3. The TAP must
+therefore be reset at power-up, with ``trst_n`` low or with ``tms`` high for five
+rising edges of ``tck``, before the first configuration packet.
 
 TAP
 ---
@@ -424,7 +450,7 @@ shift least significant bit first, from ``tdi`` toward ``tdo``.
      - 160 bits, the TAP's copy of the fail flags
    * - 4'b0101
      - ``TEST_CTRL``
-     - 11 bits of fault injection
+     - 11 bits of fault injection, Capture-DR loads the current value
    * - 4'b1111 and all others
      - ``BYPASS``
      - 1 bit, captures 0
@@ -467,7 +493,9 @@ shift least significant bit first, from ``tdi`` toward ``tdo``.
      - ``ecc_flip2``
      - invert bit 1 as well
 
-``TEST_CTRL`` is changed only while the cluster is idle. Its reset value is 0.
+``TEST_CTRL`` is changed only while the cluster is idle. It is cleared in
+Test-Logic-Reset, which ``trst_n`` or five rising edges of ``tck`` with ``tms``
+high reach.
 
 The TAP serves the embedded test functions only. The block has no boundary
 register, so ``EXTEST`` and ``SAMPLE/PRELOAD`` are not implemented and select
@@ -514,12 +542,21 @@ then chain i of ``u_core0`` to ``u_core3`` to ``scan_out[i]``.
 Memory BIST
 -----------
 
-A 1 shifted into ``BIST_CTRL`` raises the request, which is synchronized into
-the ``clk`` domain. On its rising edge ingress is held (``tready`` low), and four
-cycles later, once every accepted beat has been processed, the cluster is idle
-when no core is busy, staging is empty, egress has nothing left to send and
-ingress is between packets. March C- then runs on all 160 macros at once.
-Otherwise the request is refused and ingress is released. The test takes 20,480 cycles for the 2048-word macros plus a few
+A 1 shifted into ``BIST_CTRL`` raises the request. The request leaves the TAP on
+the second rising edge of ``tck`` after Update-DR is entered, and the ``clk``
+side has sampled it two ``clk`` cycles later. A TAP reset before the request has
+left drops it. Once the ``clk`` side has sampled it, the request is served as if
+no TAP reset had come, and a ``trst_n`` that falls within those two ``clk``
+cycles can have either outcome. ``pending`` in ``BIST_STATUS`` stays 1 until the
+acknowledge has returned through its synchronizer, on the third rising edge of
+``tck`` after the request left.
+
+On the rising edge of the request in the ``clk`` domain, ingress is held
+(``tready`` low), and four cycles later, once every accepted beat has been
+processed, the cluster is idle when no core is busy, staging is empty, egress
+has nothing left to send and ingress is between packets. March C- then runs on
+all 160 macros at once. Otherwise the request is refused and ingress is
+released. The test takes 20,480 cycles for the 2048-word macros plus a few
 cycles of start and result transfer. When it ends, the fail flags are loaded
 into the result register, done rises, every schedule slot and core record is
 invalid, and ingress is released. A decode then needs a new configuration.

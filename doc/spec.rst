@@ -32,7 +32,8 @@ carries the transport-block CRC, which the neighbour checks. The block leaves
 on the 64-bit egress stream with a status beat. Blocks leave in completion
 order and each keeps the tag of its header.
 
-Ingress lowers ``s_axis_tready`` after every ``tlast``. The input register
+Ingress lowers ``s_axis_tready`` after every ``tlast``, which it sees at the
+pins. The input register
 samples the waiting header without accepting it, and ``tready`` rises again
 unless the header is a configuration for a slot with staged or streaming jobs.
 This keeps ``tready`` on a register next to its pin and costs two cycles a
@@ -123,7 +124,11 @@ two-word row message   64     19 signs, index and two magnitudes
 ====================== ====== ================================================
 
 A row of more than 16 edges (the first four rows of BG1, 19 edges each) keeps
-its message in two words. Check messages stay within 31, so a saturated v2c or
+its message in two words. The first words of these layers take message words 0
+to 4W - 1 in decoding order, and the other layers follow from word 4W. The
+second words take the 48 extension words at the top of the third tier (words
+720 to 767), so there is room for four such layers, in any place in the order.
+Check messages stay within 31, so a saturated v2c or
 posterior keeps its sign and a magnitude above any message, which is what the
 saturation fault of the plan lacked (case S1).
 
@@ -147,12 +152,18 @@ for each of the 46 layers. They must cover the cycles in which nothing issues:
 - Bank bubbles, when all remaining circulants read the bank being written.
 - Pipeline fill, about 10 cycles at the start of a block.
 
-With the default map (bank = column mod 4) we estimate about 170 bubble cycles
-in fourteen BG1 layers, and 4,000 to 4,070 cycles an iteration in all. The bank
-map carried in the schedule spreads each layer over the four banks and lowers
-the bubble count. These figures are estimates until the reference model counts
-each kind of lost cycle for BG1 and BG2 at every lifting size, and the workload
-run measures it on the RTL.
+The bank map carried in the schedule sets the bubble count. With the default
+map (bank = column mod 4) the reference cycle model counts 378 bubbles and
+4,230 cycles for an iteration and the fill. The map of ``bank_map`` in the
+reference model spreads each layer over the four banks, and with it the model
+counts 108 bubbles and 3,957 cycles (``runs/model_cycles.rst``). At the ports
+the testbench measures 4,217 cycles an iteration with the default map and 3,944
+with ``bank_map``, from one block at 2 and one at 6 iterations into an idle
+cluster (``runs/verification.rst``). Its workload run reads 4,067 with
+``bank_map``, since one of its blocks also waits for dispatch. The 4,300-cycle
+budget holds for the default map and for maps that spread each layer, such as
+``bank_map``. It is not promised for other legal maps, of which eight random
+ones measured 4,194 to 4,300.
 
 The budget scales as 32 / ``LANES``. Since P must divide 384, only three values
 keep the scaled budget, and only 32 is built:
@@ -192,8 +203,11 @@ egress, ceil(8,448 / 64) data beats and status     133
 
 At five iterations, for example, a core returns 8,448 bits about every 22,900
 cycles, which is an estimated 0.37 Gbit/s a core and 1.5 Gbit/s for the
-cluster. Ingress can deliver a block every 819 cycles and does not limit four
-cores.
+cluster. A sustained workload of 24 such blocks on four cores measures 5,512
+cycles a block (1.53 Gbit/s) with ``bank_map`` and 5,854 (1.44 Gbit/s) with the
+default map (``runs/verification.rst``). In that run a core waits 2,333 cycles
+for dispatch to load each block, against the 817 to 1,133 of the table. Ingress
+can deliver a block every 819 cycles while staging has room.
 
 Capacities
 ----------
@@ -241,8 +255,10 @@ a level held until acknowledged, with two-flop synchronizers both ways, and
 BIST starts on the rising edge of the synchronized request. Done, running and
 refused reach the TAP through two-flop synchronizers. The 160 result bits are
 stable while done is high, and the TAP copies them when done arrives.
-``TEST_CTRL`` changes only while the cluster is idle, so the ``clk`` side reads
-its bits as static values under a one-period bound.
+``TEST_CTRL`` changes only while the cluster is idle, and because a TAP reset
+clears it at once, the TAP is reset during a decode or a BIST only with
+``TEST_CTRL`` at 0. The ``clk`` side therefore reads its bits as static values
+under a one-period bound.
 
 Setup is timed at SS and hold at SS and FF, with 30 ps setup and 8 ps hold
 uncertainty and 5% OCV. SLVT cells stay at or below 28%.
@@ -253,21 +269,24 @@ Reset
 Control registers have a synchronous reset, because ASAP7 has no scan flop with
 an asynchronous one. Datapath registers have none. The exceptions are:
 
-- The ``rst_n`` synchronizer and the TAP use the kit's asynchronous-reset flop.
-  In ``test_mode`` their clear is held inactive, so they shift like any other
-  flop.
+- The TAP uses the kit's asynchronous-reset flop. In ``test_mode`` its clear
+  is held inactive, so it shifts like any other flop.
 - The BIST request synchronizer in the ``clk`` domain has no reset, and its edge
   register loads the synchronized value during reset, so neither reset alone
   can start BIST.
 - The 160-bit result register is not reset by ``rst_n``. It is cleared only when
   the next start is accepted.
 
-The synchronized reset reaches the control registers of the top at the first
-edge, and those of a core through two more registers (one at the top next to
-the partition pin and the input register of the core). A control register needs
-one edge with reset asserted, so 4 cycles suffice. The 16-cycle minimum of
-``rst_n`` leaves 12 cycles of margin for distribution stages that timing may
-add. A core holds ``job_ready`` and ``hd_valid`` low in reset, and dispatch
+``rst_n`` enters a two-flop synchronizer of plain flops, so both of its edges
+take effect at ``clk`` edges. The synchronizer's output gates ``s_axis_tready``
+and ``m_axis_tvalid`` and loads the distribution registers, which reach the
+control registers of the top at the next edge and those of a core through two
+more registers (one at the top next to the partition pin and the input
+register of the core). The ports therefore close two edges before the logic
+behind them enters reset. A control register needs one edge with reset
+asserted, so 5 cycles suffice, 6 when ``rst_n`` falls in the setup window of
+an edge. The 16-cycle minimum of ``rst_n`` leaves 10 cycles of margin for
+distribution stages that timing may add. A core holds ``job_ready`` and ``hd_valid`` low in reset, and dispatch
 starts a job only on a ``job_ready`` it has seen, so no job reaches a core that
 is still in reset. ``trst_n`` is asynchronous and needs two ``tck`` periods.
 
@@ -463,11 +482,16 @@ Departures from the architecture plan
 Status of the figures
 ---------------------
 
-The figures on this page are derived by hand from the requirements, the
-architecture plan and the macro sizes in the ASAP7 platform. The only run
-behind them is a count of row degrees over the base graphs of the reference
-model, which gives the 316 and 197 circulants and the degree drops of 31 cycles
-(BG1) and 21 (BG2). None of the figures rests on a synthesis, placement or
-simulation yet. Cell counts, the partition side, logic power, lost cycles and
-IR drop stay estimates until the first synthesis, the cycle count of the model,
-the workload run and the IR script replace them.
+The iteration figures rest on runs. A count of row degrees over the base graphs
+of the reference model gives the 316 and 197 circulants and the degree drops of
+31 cycles (BG1) and 21 (BG2). The reference cycle model counts the lost cycles
+of each kind for both base graphs at every lifting size
+(``runs/model_cycles.rst``). The testbench measures the BG1 iteration at the
+ports in its workload run, and the March C- time as seen from the TAP in its
+BIST run (``runs/verification.rst``).
+
+The other figures on this page are derived by hand from the requirements, the
+architecture plan and the macro sizes in the ASAP7 platform. Cell counts, the
+partition side, logic power and IR drop are estimates, and the figures measured
+on the built design are kept in ``runs/synthesis.rst``, ``runs/placement.rst``
+and ``runs/power_grid.rst``.

@@ -97,7 +97,7 @@ reason = "the result is loaded before done rises and held while done is high, an
 [[crossing]]
 scheme = "static"
 from = ["test_ctrl", "u_bist_ctrl.inject_bist"]
-reason = "TEST_CTRL is written only while the cluster is idle and holds its value through a decode or a BIST run; synthesis names its bit 8 after the BIST controller's inject_bist"
+reason = "TEST_CTRL is written only while the cluster is idle, and the TAP, whose reset clears it at once, is reset during a decode or a BIST run only with TEST_CTRL at 0, so it holds its value through both; synthesis names its bit 8 after the BIST controller's inject_bist"
 
 [[allow]]
 what = "latch"
