@@ -23,6 +23,10 @@ set_max_delay 5000 -from [get_ports {scan_en test_mode}]
 # SCAN PORTS
 set_input_delay {*}$clk_arrival -max 400 [get_ports {scan_in[*]}]
 set_input_delay {*}$clk_arrival -min 0 [get_ports {scan_in[*]}]
+# Each scan_in port feeds the scan input of one register alone (scripts/check_floorplan.tcl follows every chain), which
+# scan_en selects only in shift, at the 10 ns period. These paths keep half that period, as the test controls do, so
+# that the repair stages do not buffer them for a 1 GHz bound.
+set_max_delay 5000 -from [get_ports {scan_in[*]}] -to [get_clocks clk]
 set_output_delay {*}$clk_arrival -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_arrival -min 0 [get_ports {scan_out[*]}]
 
