@@ -528,7 +528,13 @@ def core_vectors(out, config, seed, channel):
     out = pathlib.Path(out)
     out.mkdir(parents=True, exist_ok=True)
     kprime = config.kb * config.zc
-    block = make_block(config, kprime, 0, channel, seed)
+    if config.entries is None:
+        block = make_block(config, kprime, 0, channel, seed)
+    else:
+        # A schedule of its own carries no code, so every column takes uniform LLRs, columns 0 and 1 too,
+        # which a 5G block punctures to 0.
+        llr = np.random.default_rng(seed).integers(-128, 128, config.ncols * config.zc).astype(np.int32)
+        block = Block(config, kprime, 0, None, llr, decode(config, llr))
     lanes_used, words = config.split
     schedule = config.schedule
 
@@ -544,6 +550,61 @@ def core_vectors(out, config, seed, channel):
     return block
 
 
+# A random layered schedule on the columns of config, at random legal places. About a third of the
+# layers hold one circulant, with a lane rotation of 1 to P - 1 in its shift, and every column also
+# lies in a layer of two or more. A last column is named once, by the last entry, at the top base of
+# a bank, so that a location left in the core's table by an earlier job differs from it.
+def random_layered(config, rng, last_column=None):
+    lanes_used, words = config.split
+    ncols = config.ncols
+    depth = min(MAX_BASE, BANK_DEPTH // words)
+    single = rng.random(config.rows) < 1 / 3
+    if last_column is not None:
+        single[-1] = False
+    if single.all() or lanes_used < 2:
+        raise ValueError("a random layered schedule needs a layer of two or more circulants and P of 2 or more")
+
+    # columns of the wider layers
+    wide = [index for index in range(config.rows) if not single[index]]
+    spread = [column for column in range(ncols) if column != last_column]
+    layers = [[] for _ in range(config.rows)]
+    for column in spread:
+        room = [index for index in wide if len(layers[index]) < 16]
+        if not room:
+            raise ValueError(f"{len(wide)} layers of two or more are too few for {ncols} columns")
+        for index in rng.choice(room, min(len(room), int(rng.integers(1, 4))), replace=False):
+            layers[index].append(column)
+    for index in wide:
+        while len(layers[index]) < 2:
+            column = int(rng.choice(spread))
+            if column not in layers[index]:
+                layers[index].append(column)
+        layers[index] = [int(column) for column in rng.permutation(layers[index])]
+    if last_column is not None:
+        layers[-1].append(last_column)
+
+    # shifts and the one-circulant layers
+    shifted = []
+    for index, layer in enumerate(layers):
+        if single[index]:
+            rotation = int(rng.integers(1, lanes_used))
+            shifted.append([(int(rng.choice(spread)), rotation * words + int(rng.integers(words)))])
+        else:
+            shifted.append([(column, int(rng.integers(config.zc))) for column in layer])
+
+    # places
+    spots = [spot for spot in range(BANKS * depth) if spot // BANKS != depth - 1]
+    chosen = rng.choice(spots, ncols, replace=False)
+    places = {column: (int(spot) % BANKS, int(spot) // BANKS) for column, spot in enumerate(chosen)}
+    if last_column is not None:
+        places[last_column] = (int(rng.integers(BANKS)), depth - 1)
+    scheduled = dataclasses.replace(config, entries=layered_entries(shifted, places))
+    faults = schedule_faults(scheduled)
+    if faults:
+        raise ValueError(", ".join(faults))
+    return scheduled
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -557,10 +618,19 @@ def main():
     vectors.add_argument("--seed", type=int, default=1)
     vectors.add_argument("--ebn0", type=float, default=2.5)
     vectors.add_argument("--channel", choices=("awgn", "random", "full_range"), default="awgn")
+    vectors.add_argument("--lanes", type=int, default=LANES)
+    vectors.add_argument("--schedule", choices=("graph", "random"), default="graph")
+    vectors.add_argument("--last-column", type=int)
     args = parser.parse_args()
 
     rows = args.rows or GRAPHS[args.bg][0]
-    config = Config(args.bg, args.zc, rows, args.offset, args.iter_max)
+    config = Config(args.bg, args.zc, rows, args.offset, args.iter_max, args.lanes)
+    if args.schedule == "random":
+        if args.channel != "random":
+            parser.error("--schedule random needs --channel random")
+        config = random_layered(config, np.random.default_rng(args.seed), args.last_column)
+    elif args.last_column is not None:
+        parser.error("--last-column needs --schedule random")
     channel = ("awgn", args.ebn0) if args.channel == "awgn" else (args.channel,)
     block = core_vectors(args.out, config, args.seed, channel)
     print(f"iterations {block.result.iterations} parity_ok {block.result.parity_ok}")

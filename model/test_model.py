@@ -178,6 +178,40 @@ def test_schedule_faults_found():
     assert "columns named differ from 0 to kb + rows - 1" in faults
 
 
+def test_random_layered():
+    singles = 0
+    layer_count = 0
+    for seed in range(20):
+        shape = model.Config(2, 40, 12, iter_max=3, lanes=8)
+        config = model.random_layered(shape, np.random.default_rng(seed))
+        assert not model.schedule_faults(config)
+        assert config.schedule == model.random_layered(shape, np.random.default_rng(seed)).schedule
+        lanes, words = config.split
+        wide = {column for row in config.layers if len(row) > 1 for column, _ in row}
+        assert wide == set(range(config.ncols))
+        for row in config.layers:
+            if len(row) == 1:
+                assert 1 <= row[0][1] // words < lanes
+        singles += sum(len(row) == 1 for row in config.layers)
+        layer_count += len(config.layers)
+    assert 0.2 < singles / layer_count < 0.5
+
+
+@pytest.mark.parametrize("column", [0, 1, 2])
+def test_random_layered_last_column(column, tmp_path):
+    shape = model.Config(2, 64, 5, iter_max=2)
+    config = model.random_layered(shape, np.random.default_rng(column), last_column=column)
+    assert not model.schedule_faults(config)
+    named = [entry.column for entry in config.schedule]
+    assert named[-1] == column and named.count(column) == 1
+    assert config.schedule[-1].base == model.MAX_BASE - 1
+
+    model.core_vectors(tmp_path, config, column, ("random",))
+    words = tmp_path.joinpath("llr.hex").read_text().split()
+    assert len(tmp_path.joinpath("sched.hex").read_text().split()) == len(named)
+    assert len(words) == config.ncols * 2 and all(int(word, 16) for word in words[:4])
+
+
 def packet_schedules(beats):
     """(lanes, words, entries) of every configuration packet among the beats, entries as (column, shift, degree)."""
     found = []

@@ -154,6 +154,91 @@ the first LLR word 8 cycles after the last entry (seen in the core's table write
 ``$display`` added). The partition's own testbench, which drives the core directly, is where that fault showed. The
 case stays as a check of the rule.
 
+Layered schedules on the core bench
+-----------------------------------
+
+The partition's testbench (``tests/core/run.sh``) drives one core directly and sends the first LLR word in the
+cycle after the last schedule entry, so it reaches the column walk's preload, which dispatch never does. It now
+holds five vector sets on random layered schedules, written by ``python3 model/ldpc_model.py core-vectors
+--schedule random`` (function ``random_layered``). About a third of their layers hold one circulant whose shift
+has a lane rotation of 1 to P - 1, the layers come in random order, and the columns sit at random legal places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Vector set
+     - Job
+     - Run in ``core_runs``
+   * - ``bg2_40_layered``
+     - BG2, Zc = 40, P = 8, W = 5, 12 layers, 3 iterations
+     - 2, after ``bg1_384_awgn``, with gaps
+   * - ``bg1_36_layered``
+     - BG1, Zc = 36, P = 12, W = 3, 8 layers, 2 iterations
+     - 6, first
+   * - ``bg2_64_last_0``, ``_1``, ``_2``
+     - BG2, Zc = 64, P = 32, W = 2, 5 layers, 2 iterations, column 0, 1 or 2 named once, by the last entry, at
+       base 31
+     - 5 after ``bg2_72_awgn``, 6 after ``bg1_36_layered``, 7 alone
+
+Such a schedule carries no code, so every column takes uniform random LLRs. The first version kept the 5G
+puncturing of columns 0 and 1, and ``bg2_64_last_0`` and ``_1`` then passed on the faulty RTL, because a column of
+zero LLRs loaded into the wrong words leaves its own words at zero as well.
+
+We ran ``bash tests/core/run.sh`` in worktrees with the new ``model/ldpc_model.py`` and ``tests/core`` copied in,
+and each new set alone (``+first=SET``) on the same builds. Two worktrees hold one half of 51d78e5 on 0173989, and
+one holds the ``rtl/core`` of e2965b3 with ``layer_seq.sv`` and ``cm_mem.sv`` of 1c3363a, so that only the
+one-circulant fault is left. The figures are the bench's error counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``bg2_40_layered``
+     - ``bg1_36_layered``
+     - ``bg2_64_last_0`` to ``_2``
+     - ``run.sh``
+   * - 1c3363a
+     - 8
+     - 8
+     - 16, 8, 13
+     - runs 2, 5, 6 and 7 fail
+   * - 0173989
+     - 6
+     - 8
+     - 16, 8, 13
+     - runs 2, 5, 6 and 7 fail
+   * - 0173989 with the idle-lane fix only
+     - passes
+     - passes
+     - 16, 8, 13
+     - runs 5, 6 and 7 fail
+   * - 0173989 with the preload fix only
+     - 6
+     - 8
+     - pass
+     - runs 2 and 6 fail
+   * - e2965b3 with the one-circulant fault put back
+     - 4
+     - passes
+     - pass
+     - run 2 fails
+   * - 51d78e5, and e2965b3 (``rtl/core`` as 3cfd829)
+     - passes
+     - passes
+     - pass
+     - 7 of 7 runs pass
+
+``bg2_40_layered`` therefore catches the one-circulant fault and the idle-lane fault, ``bg1_36_layered`` the
+idle-lane fault, and each ``bg2_64_last`` set the preload fault on its column. ``bg1_36_layered`` at W = 3 does not
+show the one-circulant fault. The generator has its own tests in ``model/test_model.py``, and the eight earlier
+vector sets and every file of ``tests/cases`` come out of the changed model byte for byte as before.
+
+The additions cost 2,887 simulated cycles, from 86,247 to 89,134 over all runs (a copy of the bench that prints
+``$time`` at the end). Five passes of all runs on the RTL build took 0.69 s before and 0.78 s after (medians).
+``scripts/gate_bench.sh`` on a copy of the synthesized netlist of ``build/ldpc_core/synth`` passes 7 of 7 runs with
+the RTL's iteration and cycle counts (compile 100 s, 1.0 GB), and its runs took 2.57 s before and 2.73 s after on
+a shared machine. The placed netlist that ``scripts/test.sh`` hands to the gate-level bench was not run.
+
 Measured cycle figures
 ----------------------
 
