@@ -573,6 +573,56 @@ Sign-off figures of this build are in ``signoff_ldpc_cluster.rst``, "Sixth build
 (``PAIR_CHANNEL``), and routes again around any router marker (``flow/reroute.tcl``, stage ``reroute``); no top
 build has been made with them yet.
 
+Trial of the mended RTL on the partition's tree views
+-----------------------------------------------------
+
+The top of commit ``e2965b3`` (mended ingress and reset synchronizer, ``scan_in`` bounded by half the shift period in
+the flow SDC) was carried to global route in a checkout of its own on the sixth partition build's tree views
+(``make THREADS=4 CORE_VIEWS=cts_views ldpc_cluster-grt``, the views copied in and held with ``-o``). It is a trial,
+not a build of record: the top will be laid out again on the partition's routed views.
+
+.. list-table:: Trial on the tree views (flow SDC)
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - synthesis (19 s), placement (global 881 s, detailed and repair 816 s)
+     - as the sixth build's flow
+   * - tree (233 s)
+     - 14 trunk buffers, 109 balance buffers, group means 1,148.9 to 1,171.4 ps at SS; after repair setup -63.7 ps
+       at SS (``rst_n`` into ``top_rst_n``), -43.1 ps (``m_axis_tready`` into egress), hold +40.9 ps at SS and +1.8 ps
+       at FF
+   * - global route (592 s)
+     - no overflow, 1,090,012 um; after its repair setup -61.7 ps at SS (``rst_n`` into ``top_rst_n``) and -29.8 ps
+       (``rst_n`` into the synchronizer's first stage), the worst input port path -1.9 ps; hold -21.3 ps at FF
+       (``m_axis_tready`` into egress), left to the repair on the extracted route
+
+The ``rst_n`` paths are timed at the 1 GHz input bound in the flow SDC for the capture bypass. ``top_rst_n`` is clocked
+at 996.9 ps while the port budget counts from the mean arrival of 1,127.0 ps, and the wire from the pin takes six
+buffers (about 400 ps), so the register sits far from the pin on an early leaf.
+
+Port registers on the tree database, measured with the sign-off rule's inputs (registers that ``s_axis_*`` and
+``m_axis_tready`` reach, and those that drive ``m_axis_*`` and ``s_axis_tready``; an own script, not the sign-off
+check): 337 registers, mean 1,190.4 ps at SS, 1,145.3 to 1,245.2 ps, 7 more than 50 ps from the mean, all
+``u_ingress/port_data`` bits near the north edge of the spine (y 640 to 672 um) on leaves whose input arrives at
+1,177 ps.
+Four trials on this database, none usable as it stands (own scripts, not in the flow):
+
+- The port registers hung on a buffer of their own ahead of the tree builder: the tree stage left them outside every
+  padded group ("tree below clk").
+- The tree builder run again on that buffer's net alone (``clock_tree_synthesis -clk_nets``) after the main tree:
+  OpenROAD stopped with a segmentation fault.
+- Leaf groups of their own (at most 12 registers within 30 um, 64 leaves), each moved one level up the tree while late
+  and padded while early: the leaves alone gave 25 registers over 50 ps, and moving up added the wire from a distant
+  driver, 239 over 50 ps after six rounds.
+
+- The same leaves, each fed from the tree net whose driver arrival plus 0.3 ps an um of wire to the leaf and pads of
+  23 ps came nearest the target: 26, 50 and 50 registers over 50 ps after three rounds (41 after legalization),
+  since a new load slows its feed's other sinks and the wire estimate misses the feed's own route.
+
+The port registers need a subtree built for them alone and balanced as a group.
+Since a change to ``flow/cts.tcl`` would make the partition's build stale, the step belongs in a stage of the top's own.
+
 Open
 ----
 

@@ -316,6 +316,24 @@ routing.
      - 0 at global route
      - 21 (router, after nine passes), five of them shorts
      - 79 of 342 port registers over 50 ps from the mean; 3 slew pins over 320 ps
+   * - partition, sixth build from the mended RTL (``route_ldpc_core.rst``)
+     - ``ldpc_core``
+     - repair on the extracted first route (second route running)
+     - +0.3 (repair's own estimate; -53.7 extracted before it)
+     - 0
+     - +20.4 ps SS, +20.0 ps FF (repair's own estimate)
+     - 0 at global route
+     - 8,142 after the first route's two passes
+     - 64,786 cells at synthesis, 1,852 added by the repair
+   * - top, trial of the mended RTL on the partition's tree views (``route_ldpc_cluster.rst``)
+     - ``ldpc_cluster``
+     - global route, repaired
+     - -61.7 (``rst_n`` into ``top_rst_n``)
+     - -93.6
+     - +24.5 ps SS, -21.3 ps FF
+     - 0
+     - not run
+     - 337 port registers 1,145.3 to 1,245.2 ps at the tree, 7 over 50 ps from their mean
 
 Other records: ``model_cycles.rst`` (cycle model by cause), ``verification.rst`` (testbench, coverage and mutants),
 ``own_checks.rst`` (the project's own checks), ``power_grid.rst`` (grids against the IR targets),

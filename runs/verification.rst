@@ -114,7 +114,9 @@ and ``design.json`` copied in. The sign-off command allows 12 bench runs, so the
 The edge check of ``reset_edges`` watches every run after the first reset, so ``clk_reset`` fails on 1c3363a as well.
 ``random_schedules`` found two faults that the first core fix left: the idle lanes' messages of a one-edge row and the
 column walk's preload, both mended in 51d78e5 (``idle_lanes`` and ``last_entry`` below). At 5febdfa with these tests
-the bench passes 16 of 16 items.
+the bench passes 16 of 16 items. ``--only design,bench,coverage,mutants -j 5`` on the RTL and bench of fde2085 reads
+99.59% of lines and 99.64% of branches, and the mutants catch 27 of 30, 20 of 20 in control logic, with the three
+survivors of the table above.
 
 Schedules of their own
 ----------------------
