@@ -318,12 +318,12 @@ routing.
      - 79 of 342 port registers over 50 ps from the mean; 3 slew pins over 320 ps
    * - partition, sixth build from the mended RTL (``route_ldpc_core.rst``)
      - ``ldpc_core``
-     - repair on the extracted first route (second route running)
+     - second route in nine passes (``reroute`` running)
      - +0.3 (repair's own estimate; -53.7 extracted before it)
      - 0
      - +20.4 ps SS, +20.0 ps FF (repair's own estimate)
      - 0 at global route
-     - 8,142 after the first route's two passes
+     - 35 (router, after nine passes), one short
      - 64,786 cells at synthesis, 1,852 added by the repair
    * - top, trial of the mended RTL on the partition's tree views (``route_ldpc_cluster.rst``)
      - ``ldpc_cluster``
