@@ -45,8 +45,9 @@ The partition's sixth build is made from the current RTL (commit `3cfd829` for `
 fifth build and the `reroute` stage, at 8 threads. Its global route has no overflow, its first route left 36,953 and
 8,142 violations in two passes, and the repair on that route's extraction left setup +0.3 ps at SS and hold +20.4 /
 +20.0 ps at SS / FF on its own estimate. Its second route left 35 router violations after nine passes (one a short),
-21 of them at the pin edge of the mirrored `u_llr_mem` SRAMs and in the channel before it, where two M5 supply pairs
-and their via stacks stand 0.8 um from the pin edge (`runs/route_ldpc_core.rst`, "Sixth build: from the mended RTL").
+21 of them at the pin edge of the mirrored `u_llr_mem` SRAMs and in the channel before it, where a regular M5 supply
+pair of the core grid falls in the halo 0.8 um from the pin edge and the row-end pair stands beside it
+(`runs/route_ldpc_core.rst`, "Sixth build: from the mended RTL").
 The `reroute` stage was running at this commit; `fix`, the final database and its sign-off are not finished. A trial
 of the mended top on the partition's tree views reached its global route (`runs/route_ldpc_cluster.rst`, "Trial of the
 mended RTL on the partition's tree views").
@@ -99,9 +100,9 @@ Open items are listed in `signoff/pending` and in the run records. The main ones
 
 - No layout of the current RTL is finished; every sign-off row in `signoff/pending` describes a build of the earlier
   RTL.
-- The partition's router markers at the pin edges of mirrored `u_llr_mem` SRAMs, likely the two M5 supply pairs of
-  the row ends whose via stacks stand 0.8 um from that edge (not yet tried), and the `rtl` check's `tool:` row, to be
-  tried again on the new build.
+- The partition's router markers at the pin edges of mirrored `u_llr_mem` SRAMs, likely the phase of the 2.7 um M5
+  strap pitch that puts a supply pair and its via stacks 0.8 um from those edges (no fix tried), and the `rtl` check's
+  `tool:` row, to be tried again on the new build.
 - The top: port-register balance in the tree (the tree builder balances neither the ingress port group nor single late
   leaves), routing and `drc` on a finished build, the flat port budget definition, and dispatch-into-partition paths
   that the partition's view passes.
