@@ -101,8 +101,9 @@ Open items are listed in `signoff/pending` and in the run records. The main ones
 - No layout of the current RTL is finished; every sign-off row in `signoff/pending` describes a build of the earlier
   RTL.
 - The partition's router markers at the pin edges of mirrored `u_llr_mem` SRAMs, likely the phase of the 2.7 um M5
-  strap pitch that puts a supply pair and its via stacks 0.8 um from those edges (no fix tried), and the `rtl` check's
-  `tool:` row, to be tried again on the new build.
+  strap pitch that puts a supply pair and its via stacks 0.8 um from those edges (a trial grid with a 1.0 um pin-side
+  halo keeps every strap 1.10 um away; not routed, not in the flow), and the `rtl` check's `tool:` row, to be tried
+  again on the new build.
 - The top: port-register balance in the tree (the tree builder balances neither the ingress port group nor single late
   leaves), routing and `drc` on a finished build, the flat port budget definition, and dispatch-into-partition paths
   that the partition's view passes.
