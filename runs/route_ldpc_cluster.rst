@@ -620,8 +620,13 @@ Four trials on this database, none usable as it stands (own scripts, not in the 
   23 ps came nearest the target: 26, 50 and 50 registers over 50 ps after three rounds (41 after legalization),
   since a new load slows its feed's other sinks and the wire estimate misses the feed's own route.
 
-The port registers need a subtree built for them alone and balanced as a group.
-Since a change to ``flow/cts.tcl`` would make the partition's build stale, the step belongs in a stage of the top's own.
+A fifth trial changed a copy of ``flow/cts.tcl`` so that the port registers hang on a buffer of their own before the
+tree builder and the balance pads that buffer's group like a gate's. The tree builder gave them an H-tree of 42 leaf
+buffers at path depths 3 and 4, the group's mean came to 1,151.0 ps against a target of 1,155.2 ps, and after repair
+the 337 registers arrived from 1,039.3 to 1,194.3 ps around a mean of 1,154.7 ps, 27 of them more than 50 ps out, in
+two bands 50 ps apart (the two depths). The SRAM clock step also fed an egress SRAM from the new net. Setup after
+repair -52.2 ps at SS, hold -15.9 ps at FF (was +1.8 ps). The subtree needs leaves of one depth before the step can go
+into the flow, and a change to ``flow/cts.tcl`` makes the partition's tree stage run again on its next build.
 
 Open
 ----
