@@ -318,12 +318,12 @@ routing.
      - 79 of 342 port registers over 50 ps from the mean; 3 slew pins over 320 ps
    * - partition, sixth build from the mended RTL (``route_ldpc_core.rst``)
      - ``ldpc_core``
-     - second route in nine passes (``reroute`` running)
-     - +0.3 (repair's own estimate; -53.7 extracted before it)
+     - second route, ``reroute``, 12 LVT swaps (``fix``), final database (``func``, extracted)
+     - +3.6
      - 0
-     - +20.4 ps SS, +20.0 ps FF (repair's own estimate)
+     - +19.1 ps SS, +4.9 ps FF
      - 0 at global route
-     - 35 (router, after nine passes), one short
+     - 35 after the second route (one short), 4 after ``reroute`` (M4 at SRAM pin edges)
      - 64,786 cells at synthesis, 1,852 added by the repair
    * - top, trial of the mended RTL on the partition's tree views (``route_ldpc_cluster.rst``)
      - ``ldpc_cluster``

@@ -12,10 +12,10 @@ The design is specified in `doc/spec.rst` and `doc/interface.rst`; `doc/design_r
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken to a final database and GDS, but from the RTL of
-commit `1c3363a` and earlier. Since then the RTL has changed to mend six faults, found at the ports of `ldpc_cluster`
-and by the new tests below, so those layouts and their sign-off figures describe the earlier RTL. A build of the
-partition from the current RTL has been started (state below); the top has not been laid out from it.
+The design is **not signed off**. Both levels were taken to a final database and GDS from the RTL of commit `1c3363a`
+and earlier. Since then the RTL has changed to mend six faults, found at the ports of `ldpc_cluster` and by the new
+tests below, so those layouts and their sign-off figures describe the earlier RTL. The partition has been built again
+from the current RTL up to its final database, not yet signed off (below); the top has not been laid out from it.
 
 ### RTL changes after the last layouts
 
@@ -42,15 +42,15 @@ cycle figures measured at the ports (`runs/verification.rst`, "Measured cycle fi
 ### New partition build
 
 The partition's sixth build is made from the current RTL (commit `3cfd829` for `rtl/core`) with the flow of the
-fifth build and the `reroute` stage, at 8 threads. Its global route has no overflow, its first route left 36,953 and
-8,142 violations in two passes, and the repair on that route's extraction left setup +0.3 ps at SS and hold +20.4 /
-+20.0 ps at SS / FF on its own estimate. Its second route left 35 router violations after nine passes (one a short),
-21 of them at the pin edge of the mirrored `u_llr_mem` SRAMs and in the channel before it, where a regular M5 supply
-pair of the core grid falls in the halo 0.8 um from the pin edge and the row-end pair stands beside it
-(`runs/route_ldpc_core.rst`, "Sixth build: from the mended RTL").
-The `reroute` stage was running at this commit; `fix`, the final database and its sign-off are not finished. A trial
-of the mended top on the partition's tree views reached its global route (`runs/route_ldpc_cluster.rst`, "Trial of the
-mended RTL on the partition's tree views").
+fifth build and the `reroute` stage, at 8 threads, and has reached its final database. Its global route has no
+overflow; its second route left 35 router violations (one a short), 21 of them at the pin edge of the mirrored
+`u_llr_mem` SRAMs and in the channel before it, where a regular M5 supply pair of the core grid falls in the halo
+0.8 um from the pin edge. The `reroute` stage left 4 markers on M4 at SRAM pin edges and no short, and the `fix` stage
+took setup from -3.5 to +3.6 ps at SS with 12 LVT swaps; hold is +19.1 ps at SS and +4.9 ps at FF on the flow's
+final report (`runs/route_ldpc_core.rst`, "Sixth build: from the mended RTL"). Its timing views were being written at
+this commit, and neither the sign-off command nor the project's own checks have run on it. A trial of the mended top
+on the partition's tree views reached its global route (`runs/route_ldpc_cluster.rst`, "Trial of the mended RTL on
+the partition's tree views"); the top has not been laid out on the routed views.
 
 ### Layouts of the earlier RTL
 
@@ -75,7 +75,7 @@ The top's `func`, `capture` and `bist` constraints declare paths through the par
 pins false, and the flow SDC bounds the shift-only paths (the `scan_in` ports, the partitions' `scan_in` and
 `scan_out`) by half the shift period, with the structural facts behind both checked by `scripts/check_floorplan.tcl`.
 
-![partition, fifth build, repaired and routed a second time](runs/ldpc_core_route.png)
+![partition, sixth build from the current RTL, final database](runs/ldpc_core_route.png)
 
 ![top, sixth build, from synthesis on the partition's fifth build](runs/ldpc_cluster_route.png)
 
