@@ -462,3 +462,61 @@ commit ``91d404b``. Verdict:
 
 It wrote ``runs/signoff.csv`` (setup 1.03 ps, hold 7.7 ps). The run's ``lock`` reads N/A in the second checkout.
 
+
+Eighth full sign-off run: the sixth build, from the current RTL
+----------------------------------------------------------------
+
+The eighth run (``signoff run signoff/ldpc_core.toml -j 5 --record --out build/signoff/ldpc_core_six``, signoff 1.6d,
+68 min) judged the partition's sixth build, the first from the current RTL (``route_ldpc_core.rst``, "Sixth build:
+from the mended RTL"), in this checkout, with the pending rows as they stood before the run. Verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ldpc_core (not signed off): 24 passed; failed: electrical; open: rtl, routing; not applicable:
+   frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table:: Eighth run (sixth build, current RTL)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slack``
+     - passes, 72 of 72: setup +3.6 ps at SS (``bist_data`` into the write data of a ``u_vfifo`` register file), +187.3
+       ps at TT, +267.8 ps at FF; hold +19.1 ps at SS, +19.8 ps at TT, +4.9 ps at FF (``u_cn_lanes`` position 15 into
+       ``final_message[206]``); ``shift`` setup +7,619.5 ps
+   * - ``electrical``
+     - fails: one pin over the 0.32 ns slew limit in every mode, ``u_cn_lanes/check_old[0][0]$_SDFF_PP0_/D`` at 0.338
+       ns at SS (0.327 TT, 0.321 FF). Its driver, ``place10237``, is an LVT BUFx6f that reaches the flop through a
+       long wire, so the ``fix`` stage, which swaps thresholds only, cannot mend it; the flow's own measure on the
+       ``fix`` stage's extracted database reads 338.2 ps too. Listed in ``signoff/pending`` as ``ldpc_core:electrical``
+       after the run.
+   * - ``routing``
+     - 4 M4 markers, no short and no open (0 of 91,383 signal nets): end-of-line and metal spacing between
+       ``u_llr_mem`` bank 0 ``g_half[0]``'s SRAM and ``u_llr_mem/net14060`` at (194.924, 81.036) um, and metal spacing
+       at the ``u_cm_mem`` SRAMs ``g_tier[2].g_column[2]`` (``u_cm_mem/net11043``, 161.439, 125.676) and
+       ``g_tier[0].g_column[2]`` (``final_message[410]``, 150.662, 77.532): the ``reroute`` stage's last markers
+   * - ``rtl``
+     - open under its ``tool:`` row: 89 of 10,179 registers' next states differ from the RTL, all in ``u_cn_lanes``
+       lanes 1 to 3 (``check_new[1][*]`` and others), 49 final-netlist registers unpaired; fifth build 108 of 10,164
+   * - ``clocks``
+     - passes: clock slew 39.9 ps at TT; port registers 30.7 ps from the mean at SS (``llr_data_q[10]`` at 661.3 ps,
+       mean 630.6 ps), 0 of 415 over 50 ps
+   * - ``ir``
+     - passes: 0.27% VDD (1.89 mV at ``clock_pad_476``), 0.24% VSS (at a ``u_vfifo`` register file)
+   * - ``drc``
+     - passes on 218 of the die's 1,089 windows (0 markers beside the stock ones)
+   * - ``lvs``
+     - passes, 7 of 7 (no short, 0 of 91,385 nets open, every wire of the database in the GDS)
+   * - ``mutants``
+     - passes: 86.7% of all and 90% of control mutants killed; survivors 5 (an inverted read data bit of a message
+       SRAM in ``cm_mem.sv``), 12 (``bist_ce & ~bist_we`` stuck at 1 in ``rf_1r1w.sv``) and 15 (``core_bist.sv``'s
+       March engine reset stuck inactive)
+   * - others
+     - ``lock``, ``size``, ``structure``, ``design``, ``placement``, ``equiv``, ``bench``, ``coverage``, ``grid``,
+       ``power``, ``parasitics``, ``corners``, ``gatesim``, ``macros``, ``exceptions``, ``constrained``, ``sdc``,
+       ``crossings`` pass
+
+It wrote ``runs/signoff.csv`` (setup 3.6 ps, hold 4.9 ps, 267.5 mW, 1,078,705 um of wire, 11,425.6 um2 of cell area,
+87,524 placed cells). The project's checks on the same database pass: ``scripts/check_floorplan.tcl`` with
+``LEVEL=ldpc_core STAGE=final`` (17 of 17, SLVT 0 of 87,524 cells), ``scripts/scan_shift.sh`` on the final netlist (8
+chains of 1,269 to 1,270 cycles) and ``scripts/gate_bench.sh`` on the final netlist (7 of 7 runs).
