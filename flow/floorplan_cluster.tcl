@@ -131,7 +131,11 @@ place_edge_pins $test_pins west M4 $test_start 0.336 0.336
 check_pins_placed
 
 # TEST CONTROL REGION
-# The TAP and BIST control are fenced at the spine end of the west channel, next to the test pins.
+# The TAP and BIST control are fenced at the spine end of the west channel, next to the test pins. The reset
+# synchronizer and its distribution registers join them, with the gate that feeds a fenced register from the rst_n
+# port: in capture the bypass takes rst_n from its pin through that gate to the distribution registers at 1 GHz, and
+# without the fence the placer pulls them to the middle of their fanout, about 550 um from the pin. Left outside, the
+# gate stays beside port_rst_n in the middle of the spine, and the path runs there and back.
 set region [odb::dbRegion_create $block test_control]
 $region setRegionType EXCLUSIVE
 set box_size 40.0
@@ -140,8 +144,29 @@ odb::dbBox_create $region \
   [expr {round(($spine_west + $box_size) * $dbu)}] [expr {round(($centre_y + $box_size / 2.0) * $dbu)}]
 set group [odb::dbGroup_create $region test_control]
 foreach inst [$block getInsts] {
-  if {[regexp {^(u_tap|u_bist_ctrl)[./]} [$inst getName]]} {
+  if {[regexp {^(u_tap|u_bist_ctrl|u_reset_sync)[./]} [$inst getName]]
+      || [regexp {^(top|core)_rst_n(\[[0-9]+\])?[$]} [$inst getName]]} {
     $group addInst $inst
+  }
+}
+set reset_net [[$block findBTerm rst_n] getNet]
+foreach inst [$group getInsts] {
+  set d [$inst findITerm D]
+  if {$d eq "NULL" || [$d getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$d getNet] getITerms] {
+    set driver [$iterm getInst]
+    if {![$iterm isOutputSignal] || [[$driver getMaster] isSequential] || [$driver getGroup] ne "NULL"} {
+      continue
+    }
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] eq $reset_net} {
+        $group addInst $driver
+        puts "Test control region: [$driver getName] feeds [$inst getName] from rst_n"
+        break
+      }
+    }
   }
 }
 puts "Test control region: [llength [$group getInsts]] instances"
