@@ -720,11 +720,12 @@ judge scan/sync_ends [expr {[dict size $chains] && ![llength $sync_ends]}] \
   "$first_stages synchronizer first stages on the chains, segments ending on one: [expr {[llength $sync_ends] ? [some $sync_ends] : "none"}]"
 
 # SCAN INPUTS OUTSIDE SHIFT
-# The top's func, capture and bist constraints declare paths through a partition's scan_in pins false, since the
-# partition's timing view keeps their arcs in every mode. That holds if every scan_in port of the partition reaches,
-# through buffers and inverters only, nothing but the SI pins of scan flops whose SE follows scan_en uninverted, and if
-# the top drives each partition's scan_en pin from its scan_en port uninverted: those modes hold scan_en at 0, so no
-# SI is selected. The first is checked at the partition, the second at the top.
+# The top's func, capture and bist constraints declare paths from the top's scan_in ports and through a partition's
+# scan_in pins false, since timing views and scan flops keep the arcs of their scan inputs in every mode. That holds if
+# every scan_in port, of the partition and of the top, reaches through buffers and inverters only nothing but the SI
+# pins of scan flops whose SE follows scan_en uninverted, or the scan input of an asynchronous flop's scan mux whose
+# select does (scan/in_selects, at both levels), and if the top drives each partition's scan_en pin from its scan_en
+# port uninverted (scan/partition_enables): those modes hold scan_en at 0, so no scan input is selected.
 proc repeater_input {inst} {
   # The input of a buffer, hold cell or inverter, and 1 for an inverter; an empty list for any other cell
   set master [[$inst getMaster] getName]
@@ -752,48 +753,51 @@ proc port_behind {net} {
   return {}
 }
 
-if {$level eq "ldpc_core"} {
-  set faults {}
-  set selected 0
-  set ports 0
-  foreach bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]]} continue
-    incr ports
-    set pending [list [$bterm getNet]]
-    set seen {}
-    set port_faults {}
-    while {[llength $pending]} {
-      set net [lindex $pending 0]
-      set pending [lrange $pending 1 end]
-      if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
-      dict set seen [$net getId] 1
-      if {[llength [lmap b [$net getBTerms] {expr {[$b getIoType] eq "OUTPUT" ? $b : [continue]}}]]} {
-        lappend port_faults "[plain [$bterm getName]] reaches an output port"
-      }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set repeater [repeater_input $inst]
-        if {[llength $repeater]} {
-          lappend pending [[$inst findITerm Y] getNet]
-        } elseif {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-          set behind [port_behind [[$inst findITerm SE] getNet]]
-          if {[lindex $behind 0] eq "scan_en" && [lindex $behind 1] % 2 == 0} {
-            incr selected
-          } else {
-            lappend port_faults "[plain [$inst getName]]/SI, whose SE follows [expr {[llength $behind] ? "port [lindex $behind 0] with [lindex $behind 1] inversions" : "no port through repeaters"}]"
-          }
+set faults {}
+set selected 0
+set ports 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} continue
+  incr ports
+  set pending [list [$bterm getNet]]
+  set seen {}
+  set port_faults {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    if {[llength [lmap b [$net getBTerms] {expr {[$b getIoType] eq "OUTPUT" ? $b : [continue]}}]]} {
+      lappend port_faults "[plain [$bterm getName]] reaches an output port"
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set repeater [repeater_input $inst]
+      if {[llength $repeater]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {([string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI")
+                || ([string match AO22* $master] && [string match *_scan_mux [$inst getName]]
+                    && [[$iterm getMTerm] getName] eq "A2")} {
+        # A scan flop's SI, or the A2 input of the scan mux in front of an asynchronous flop, which A1 selects
+        set select [expr {[string match SDF* $master] ? "SE" : "A1"}]
+        set behind [port_behind [[$inst findITerm $select] getNet]]
+        if {[lindex $behind 0] eq "scan_en" && [lindex $behind 1] % 2 == 0} {
+          incr selected
         } else {
-          lappend port_faults "[plain [$inst getName]]/[[$iterm getMTerm] getName] ($master)"
+          lappend port_faults "[plain [$inst getName]]/[[$iterm getMTerm] getName], whose $select follows [expr {[llength $behind] ? "port [lindex $behind 0] with [lindex $behind 1] inversions" : "no port through repeaters"}]"
         }
+      } else {
+        lappend port_faults "[plain [$inst getName]]/[[$iterm getMTerm] getName] ($master)"
       }
     }
-    if {[llength $port_faults]} { lappend faults "[plain [$bterm getName]] reaches [some $port_faults {, }]" }
   }
-  judge scan/in_selects [expr {$ports == $chain_count && ![llength $faults]}] \
-    "$ports scan_in ports reach $selected scan inputs, each a flop's SI selected by scan_en uninverted[expr {[llength $faults] ? "; not: [some $faults {; }]" : ""}]"
-} else {
+  if {[llength $port_faults]} { lappend faults "[plain [$bterm getName]] reaches [some $port_faults {, }]" }
+}
+judge scan/in_selects [expr {$ports == $chain_count && ![llength $faults]}] \
+  "$ports scan_in ports reach $selected scan inputs, each a flop's SI or scan mux input selected by scan_en uninverted[expr {[llength $faults] ? "; not: [some $faults {; }]" : ""}]"
+if {$level eq "ldpc_cluster"} {
   set faults {}
   set held 0
   set found 0

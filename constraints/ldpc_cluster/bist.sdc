@@ -16,6 +16,11 @@ set_input_delay {*}$clk_arrival -max 400 [get_ports {scan_in[*]}]
 set_input_delay {*}$clk_arrival -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$clk_arrival -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_arrival -min 0 [get_ports {scan_out[*]}]
+# Each scan_in port reaches only the scan input of one register (a scan flop's SI, or the scan mux in front of an
+# asynchronous flop), which scan_en selects, and this mode holds scan_en at 0, so the paths from these ports carry
+# nothing that a register samples; shift.sdc times them at the shift period. scripts/check_floorplan.tcl checks that
+# fanout on the final database (scan/in_selects at the top).
+set_false_path -from [get_ports {scan_in[*]}]
 
 # CLK RESET
 # rst_n is asynchronous and reaches only the first stage of its two-flop synchronizer, whose output gates the stream
