@@ -223,6 +223,18 @@ in ``func`` and ``shift`` on the fourth build with the top's second build.
        -61.6 ps (``u_dispatch/sch_data[18]`` into ``u_core1/sch_data_q[18]``), which the view-based sign-off passes;
        ``shift`` setup -12.4 ps at SS on ``tdo``, as at sign-off; hold +28.5 / +5.5 ps (``func``), +34.3 / +3.7 ps
        (``shift``); ``boundary`` passes
+   * - the partition's sixth build, the first of the current RTL (``route_ldpc_core.rst``, "Sixth build")
+     - ``check_floorplan.tcl STAGE=final`` 17 of 17 (87,524 cells, SLVT 0%, ``scan/in_selects`` 8 ports to 8 scan
+       inputs); ``scan_shift.sh`` pass (8 chains of 1,269 to 1,270 cycles); ``gate_bench.sh`` on the final netlist
+       pass, 7 of 7 runs, with the RTL's iterations and cycles. Not run: ``ir_check.sh``
+   * - the top's seventh build, the first of the current RTL (``route_ldpc_cluster.rst``, "Seventh build")
+     - ``check_floorplan.tcl STAGE=final`` 32 of 32 (55,089 cells, SLVT 0%), with ``scan/in_selects`` now judged at
+       the top too: 8 ``scan_in`` ports reach 8 scan inputs, chain 0 through the scan mux of the TAP's ``tdo``
+       register; seen failing on a copy of the database with ``u_ingress/port_data[0]``'s D pin moved onto
+       ``scan_in[0]`` (31 of 32, ``scan_in[0] reaches u_ingress/port_data[0]$_DFF_P_/D``). ``scan_shift.sh
+       --fast-flops`` pass (6,193 shift cycles, chains of 6,124 to 6,129 cycles, 1,048 to 1,049 top flops and 4 x
+       1,269 to 1,270, every ``scan_out`` low with ``scan_en`` low, 333 s). Not run: ``flat_timing.sh``,
+       ``ir_check.sh``
 
 On the top's first final database the gate checks of ``check_floorplan.tcl`` and ``scan_shift.sh`` failed on four of
 the eight ``scan_out`` gates: timing repair had swapped the AND2's inputs, so the chain came in on B and ``scan_en``

@@ -603,9 +603,10 @@ buffers (about 400 ps), so the register sits far from the pin on an early leaf.
 
 Port registers on the tree database, measured with the sign-off rule's inputs (registers that ``s_axis_*`` and
 ``m_axis_tready`` reach, and those that drive ``m_axis_*`` and ``s_axis_tready``; an own script, not the sign-off
-check): 337 registers, mean 1,190.4 ps at SS, 1,145.3 to 1,245.2 ps, 7 more than 50 ps from the mean, all
+check): 337 registers, mean 1,190.4 ps at SS, 1,145.3 to 1,245.2 ps, 7 more than 50 ps from their own mean, all
 ``u_ingress/port_data`` bits near the north edge of the spine (y 640 to 672 um) on leaves whose input arrives at
-1,177 ps.
+1,177 ps. The sign-off rule counts from the mean arrival of all registers, which the tree stage gives as 1,166.7 ps:
+against it 88 of the 337 lie more than 50 ps out (counted later from the same script's output).
 Four trials on this database, none usable as it stands (own scripts, not in the flow):
 
 - The port registers hung on a buffer of their own ahead of the tree builder: the tree stage left them outside every
@@ -623,11 +624,101 @@ Four trials on this database, none usable as it stands (own scripts, not in the 
 A fifth trial changed a copy of ``flow/cts.tcl`` so that the port registers hang on a buffer of their own before the
 tree builder and the balance pads that buffer's group like a gate's. The tree builder gave them an H-tree of 42 leaf
 buffers at path depths 3 and 4, the group's mean came to 1,151.0 ps against a target of 1,155.2 ps, and after repair
-the 337 registers arrived from 1,039.3 to 1,194.3 ps around a mean of 1,154.7 ps, 27 of them more than 50 ps out, in
-two bands 50 ps apart (the two depths). The SRAM clock step also fed an egress SRAM from the new net. Setup after
+the 337 registers arrived from 1,039.3 to 1,194.3 ps around their own mean of 1,154.7 ps, 27 of them more than 50 ps
+from it, in two bands 50 ps apart (the two depths). The SRAM clock step also fed an egress SRAM from the new net. Setup after
 repair -52.2 ps at SS, hold -15.9 ps at FF (was +1.8 ps); with ``-balance_levels`` added to the tree builder's call
 every figure came out the same. The subtree needs leaves of one depth before the step can go
 into the flow, and a change to ``flow/cts.tcl`` makes the partition's tree stage run again on its next build.
+
+Seventh build: from synthesis on the partition's sixth build (current RTL)
+--------------------------------------------------------------------------
+
+The seventh build is the first of the current RTL: ``make THREADS=8 ldpc_cluster-grt`` at commit ``1dbb5f9`` on the
+partition's sixth build (``route_ldpc_core.rst``, "Sixth build"), its routed abstract and its views written one corner a
+session, then ``make THREADS=8 ECO_LEVELS=ldpc_core ldpc_cluster-final``: the repair on the extracted route and the
+second route were left out at the top so that its final database and sign-off would fit in the session. That run
+reached its detailed route; the ``reroute`` stage, which routes the whole top again around the route's markers (about
+1.7 hours here), was stopped at its start, and the recipes of ``fix`` and ``final`` were run by hand with the detailed
+route's database as their input, so the build has no ``reroute`` stage and no stage stamps for ``fix`` and ``final``
+(a later ``make`` runs all three again).
+
+The floorplan fences the reset synchronizer, the distribution register ``top_rst_n`` and the gate that feeds it from
+``rst_n`` with the TAP (commit ``1dbb5f9``): in capture the bypass takes ``rst_n`` from its west pin through that gate
+to ``top_rst_n`` within one 1 GHz cycle, and on the trial of the mended RTL the register sat in the middle of the
+spine, 550 um from the pin (-63.7 ps after the tree's repair). Synthesis merges the four per-partition copies
+``core_rst_n`` into ``top_rst_n``, so one register drives the partitions' ``rst_n`` pins and the top's resets.
+
+.. list-table:: Seventh build of the top, stage by stage (flow SDC, SS setup / FF hold, ps)
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup WNS / TNS at SS
+     - Hold WNS at SS / FF
+     - Notes
+   * - synthesis
+     - 31 s
+     -
+     -
+     - 34,716 cells
+   * - global placement, placement
+     - 804 s, 1,106 s
+     - +0.6 at placement (``rst_n`` into ``top_rst_n`` +4.2)
+     -
+     - 260 input and 78 output port buffers; 470 instances in the test control fence
+   * - tree, before / after repair
+     - 277 s
+     - -189.8 / -25.2 (TNS -393.0)
+     - -199.1, -161.4 / -7.1, -33.5
+     - 15 trunk and 98 balance buffers, group means 1,145.8 to 1,170.9 ps; register mean 1,161.1 ps
+   * - global route, before / after repair
+     - 1,018 s
+     - -187.1 / -181.0 (TNS -2,017.9)
+     - +23.0, +4.9 / +20.2, +4.4
+     - no overflow, 1,090,522 um, 5.65% of the resources; worst on ``rst_n`` into ``top_rst_n``
+   * - detailed route
+     - 8,447 s
+     -
+     -
+     - 28,836, 7,712, 6,162, 572, 141, 74, 36, 28 and 28 violations in passes 0 to 8, 38 GB at peak
+   * - ``fix`` on the route (by hand)
+     - 68 s
+     - -68.4 / -22.0 (TNS -22.6)
+     - +10.0 / -19.4 (TNS -1,550.3)
+     - 18 cells to LVT for setup, 3 to RVT for hold; 406 hold endpoints left under 2 ps at FF
+   * - final (by hand)
+     - 149 s
+     -
+     -
+     - 70% utilization with fill counted free; 652,975 fill cells
+
+The 28 router markers: 22 at x 469.9 to 473.9 um, y 399.3 to 408.3 um in ``u_staging`` (metal spacing, end-of-line
+and cut spacing on M3 to M5, and four shorts: ``u_staging/net12275`` to VDD and ``net11675`` to VSS on M3,
+``_1155_`` to ``_1157_`` on M3 and ``_1147_`` to ``_1190_`` on M5), 4 at (337.9 to 338.8, 349.9 to 354.0) um at the
+west end of the spine beside the test control fence, and one at (542.7, 627.5) um.
+
+The ``rst_n`` path did not hold its placement figure. The fences are taken out during global placement (see
+``flow/global_place.tcl``) and their members moved in afterwards, but the timing-driven passes had already buffered
+``rst_n`` towards the gate's free position: three of the stage's buffers (``place16047`` to ``place16049``) stay at x
+428 um, y 359 to 400 um, and the path runs from the pin at x 0 to them and back to the gate at x 350 um (597 ps from
+the pin on the global route's parasitics). On that estimate the register's capture clock arrived about 70 ps before
+the register that the path's report took as the port budget's reference; at sign-off its clock arrives 85.6 ps after
+the mean of all registers in ``capture`` (``signoff_ldpc_cluster.rst``).
+
+On the tree database, with placement parasitics and the tree stage's register mean of 1,161.1 ps, the own script of
+the trial above counted 106 of 337 port registers more than 50 ps out, the worst ``u_ingress/port_data[30]`` at
+1,248.5 ps: its leaf buffer stands 92 um from the level-5 buffer that drives it and 18 other loads, 143 ps from that
+buffer's output to the leaf's, against 60 ps for a leaf beside its driver. The partition's clock level step, which
+splits such nets, runs only in the partition. Sign-off on the final database counts otherwise: in ``func`` every port
+register lies within 33.2 ps of the mean of 976.8 ps at SS (0 of 337 over 50 ps), so the estimate at the tree is not
+a measure of the rule.
+
+The flow's final report read ``func`` setup -220.5 ps at SS on ``scan_in[6]`` into the SI pin of ``top_bist_flip[6]``:
+since commit ``e2965b3`` the flow SDC bounds ``scan_in`` paths by half the shift period, so no stage buffered them for
+1 GHz, while ``func``, ``capture`` and ``bist`` still timed them at 1 GHz. Those modes now declare paths from the
+``scan_in`` ports false (commit ``10e9031``), with ``scan/in_selects`` checking at the top that each port reaches one
+register's scan input selected by ``scan_en`` (32 of 32 on this build; failing on a copy of its database with an
+ingress register's D pin moved onto ``scan_in[0]``).
 
 Open
 ----

@@ -333,7 +333,28 @@ routing.
      - +24.5 ps SS, -21.3 ps FF
      - 0
      - not run
-     - 337 port registers 1,145.3 to 1,245.2 ps at the tree, 7 over 50 ps from their mean
+     - 337 port registers 1,145.3 to 1,245.2 ps at the tree, 7 over 50 ps from their mean, 88 from the register
+       mean of 1,166.7 ps
+   * - partition, sixth build, eighth sign-off run (``signoff_ldpc_core.rst``)
+     - ``ldpc_core``
+     - ``signoff run -j 5 --record``, all modes and corners: SIGNOFF FAIL (``electrical``), open ``rtl`` and
+       ``routing``
+     - +3.6
+     - 0
+     - +19.1 ps SS, +4.9 ps FF
+     - 0 at global route
+     - 4 (M4 at SRAM pin edges)
+     - one slew pin at 0.338 ns; IR 0.27% / 0.24%; port registers 30.7 ps from the mean
+   * - top, seventh build from synthesis on the partition's sixth build (``route_ldpc_cluster.rst``)
+     - ``ldpc_cluster``
+     - first route in nine passes, no repair on the extracted route, no second route, no ``reroute``; ``fix`` and
+       ``final`` by hand on the route; sign-off in parts
+     - +3.6 (``capture`` -22.9 on ``rst_n`` into ``top_rst_n``)
+     - -22.9 (``capture``)
+     - +10.0 ps SS, -19.4 ps FF (301 endpoints)
+     - 0 at global route
+     - 28 (router, after nine passes), four of them shorts
+     - 89 slew pins over 320 ps at SS; 106 of 337 port registers over 50 ps from the register mean at the tree
 
 Other records: ``model_cycles.rst`` (cycle model by cause), ``verification.rst`` (testbench, coverage and mutants),
 ``own_checks.rst`` (the project's own checks), ``power_grid.rst`` (grids against the IR targets),

@@ -310,3 +310,33 @@ build/signoff/top6_lvs`` (25 min).
   router's short markers at the staging pair's channel mouth. Every other item passes.
 - ``routing`` and ``drc`` were not run on this build; its second route left 21 router violations, five of them
   shorts, at the staging pair's channel mouth.
+
+Seventh build of the top: the current RTL
+-----------------------------------------
+
+The seventh build (``route_ldpc_cluster.rst``, "Seventh build"), the first of the current RTL, laid out on the
+partition's sixth build without the repair on the extracted route, the second route or the ``reroute`` stage, was judged
+in parts from this checkout with the constraints of commit ``10e9031`` (``scan_in`` paths false in ``func``,
+``capture`` and ``bist``): ``--only function,logic -j 3 --out build/signoff/top7_funclogic`` (38 min) and ``--only
+timing,crossings -j 4 --out build/signoff/top7_timing`` (44 min) side by side, ``--only placement,macros,grid,power,ir
+-j 3 --out build/signoff/top7_phys`` beside them, then ``--only lvs -j 2 --out build/signoff/top7_lvs``. An earlier
+start of the first two, on the constraints before ``10e9031``, was stopped once the flow's final report showed the
+``scan_in`` paths timed at 1 GHz.
+
+- Function and logic: all ten checks pass (``rtl`` 7 of 7, ``gatesim`` 24 of 24, ``bench`` 16 of 16, ``coverage``,
+  ``crossings`` 13 of 13, ``equiv``). ``mutants`` passes with three survivors: 5 (``top_rst_n`` stuck at 1 in
+  ``dispatch.sv``'s ``sched_read_valid`` reset), 9 (a BIST address bit inverted in ``sram_sp.sv``'s address
+  multiplexer of one ``u_llr_mem`` SRAM of ``u_core0``) and 17 (``core_bist.sv``'s March engine reset stuck inactive in
+  ``u_core3``).
+- ``slack`` open, 69 of 78 items: ``func`` and ``bist`` setup +3.6 ps at SS (``u_ingress/lookup_slot[1]`` into
+  ``u_ingress/columns[6]``), ``shift`` setup +95.2 ps at SS (the ``tdo`` output path, -12.4 ps on the sixth build),
+  hold +10.0 ps at SS in every mode; ``capture`` setup -22.9 ps at SS on ``rst_n`` into ``top_rst_n`` (2 endpoints); hold -19.4
+  ps at FF in every mode (301 endpoints, ``u_ingress/stage_data`` into ``u_staging/bank_wdata``) and -6.8 ps at TT (14
+  endpoints). The build has no repair on its extracted route, the stage that mends these hold misses at the top.
+- ``electrical`` open: 89 pins over the 0.32 ns slew limit at SS, 12 at TT, 11 at FF (worst
+  ``u_ingress/stage_data[88]$_DFF_P_/D``, 0.434 ns at SS), most in ``u_staging`` and on placement buffers.
+- ``clocks`` open, 29 of 32 items: the tree and clock slew pass (36.7 ps at TT); port registers pass in ``func``,
+  ``shift`` and ``bist`` (``func``: 33.2 ps from the mean of 976.8 ps at SS, 0 of 337 over 50 ps); in ``capture`` 2
+  of 339 lie over, the worst ``top_rst_n`` at 1,062 ps, 85.6 ps after the mean (75.6 ps at TT, 68.8 ps at FF).
+- ``crossings``, ``parasitics``, ``corners``, ``sdc``, ``constrained`` and ``exceptions`` pass.
+- ``placement``, ``grid``, ``power`` and ``macros`` (19 of 19) pass.

@@ -12,10 +12,11 @@ The design is specified in `doc/spec.rst` and `doc/interface.rst`; `doc/design_r
 
 ## Status
 
-The design is **not signed off**. Both levels were taken to a final database and GDS from the RTL of commit `1c3363a`
-and earlier. Since then the RTL has changed to mend six faults, found at the ports of `ldpc_cluster` and by the new
-tests below, so those layouts and their sign-off figures describe the earlier RTL. The partition has been built again
-from the current RTL up to its final database, not yet signed off (below); the top has not been laid out from it.
+The design is **not signed off**. The RTL last changed to mend six faults found at the ports of `ldpc_cluster` and by
+the tests below. Both levels have now been laid out from the current RTL: the partition's sixth build, signed off with
+one electrical miss, four router markers and the `rtl` check under its `tool:` row, and the top's seventh build on it,
+taken to a final database without its repair on the routed database and judged in parts (below). The figures of this
+section come from commit `10e9031`'s flow and constraints, with the exceptions stated.
 
 ### RTL changes after the last layouts
 
@@ -39,18 +40,23 @@ column named, at most four layers over 16 circulants), what a one-edge row sends
 reset against BIST requests and `TEST_CTRL`, the edges at which `rst_n` closes and opens the stream ports, and the
 cycle figures measured at the ports (`runs/verification.rst`, "Measured cycle figures").
 
-### New partition build
+### Layouts of the current RTL
 
-The partition's sixth build is made from the current RTL (commit `3cfd829` for `rtl/core`) with the flow of the
-fifth build and the `reroute` stage, at 8 threads, and has reached its final database. Its global route has no
-overflow; its second route left 35 router violations (one a short), 21 of them at the pin edge of the mirrored
-`u_llr_mem` SRAMs and in the channel before it, where a regular M5 supply pair of the core grid falls in the halo
-0.8 um from the pin edge. The `reroute` stage left 4 markers on M4 at SRAM pin edges and no short, and the `fix` stage
-took setup from -3.5 to +3.6 ps at SS with 12 LVT swaps; hold is +19.1 ps at SS and +4.9 ps at FF on the flow's
-final report (`runs/route_ldpc_core.rst`, "Sixth build: from the mended RTL"). Its timing views were being written at
-this commit, and neither the sign-off command nor the project's own checks have run on it. A trial of the mended top
-on the partition's tree views reached its global route (`runs/route_ldpc_cluster.rst`, "Trial of the mended RTL on
-the partition's tree views"); the top has not been laid out on the routed views.
+- Partition, sixth build (`runs/route_ldpc_core.rst`, "Sixth build"; `runs/signoff_ldpc_core.rst`, "Eighth full
+  sign-off run"): 64,748 cells at synthesis, 87,524 placed at sign-off (57.2%). `signoff run` ends SIGNOFF FAIL, 24
+  checks passed: `slack` passes in every mode and corner (setup +3.6 ps at SS, hold +19.1 ps at SS and +4.9 ps at
+  FF), as do `clocks` (port registers 30.7 ps from the mean), `ir` (0.27% VDD, 0.24% VSS), `drc`, `lvs`, `gatesim`
+  and `mutants`; `electrical` fails on one pin, `u_cn_lanes/check_old[0][0]`'s D at 0.338 ns against 0.32 ns at SS,
+  behind an LVT buffer and a long wire that no threshold swap can mend; `routing` is open on 4 M4 markers at SRAM pin
+  edges, where the nearest M5 supply strap stands 0.72 to 0.80 um from the edge; `rtl` is open under its `tool:` row
+  (89 registers of `u_cn_lanes` lanes 1 to 3 unpaired, `scripts/gate_bench.sh` 7 of 7 standing in). The project's
+  checks pass: `scripts/check_floorplan.tcl` 17 of 17, `scripts/scan_shift.sh`, `scripts/gate_bench.sh`.
+- Top, seventh build (`runs/route_ldpc_cluster.rst`, "Seventh build"; `runs/signoff_ldpc_cluster.rst`, "Seventh build
+  of the top"): on the partition's sixth build, with `ECO_LEVELS=ldpc_core` (no repair on the extracted route and no
+  second route at the top) and the `reroute` stage left out for time, `fix` and `final` run by hand on the detailed
+  route's database. The route left 28 markers, four of them shorts, 22 in `u_staging` near (471, 401) um. The flow's
+  final report reads setup -22.0 ps at SS (`rst_n` into `top_rst_n`, the capture bypass) and hold -19.4 ps at FF (406
+  endpoints), with 89 pins over the 0.32 ns slew limit at SS. Sign-off figures are in the record.
 
 ### Layouts of the earlier RTL
 
@@ -71,42 +77,41 @@ a figure of the current RTL.
   counts the partitions' registers in the mean arrival, and -31.8 and -61.6 ps on one dispatch path into a partition
   that the partition's view passes (`runs/own_checks.rst`).
 
-The top's `func`, `capture` and `bist` constraints declare paths through the partitions' `scan_in` and `scan_out`
-pins false, and the flow SDC bounds the shift-only paths (the `scan_in` ports, the partitions' `scan_in` and
-`scan_out`) by half the shift period, with the structural facts behind both checked by `scripts/check_floorplan.tcl`.
+The top's `func`, `capture` and `bist` constraints declare paths from the `scan_in` ports and through the
+partitions' `scan_in` and `scan_out` pins false, and the flow SDC bounds these shift-only paths by half the shift
+period, with the structural facts behind both checked by `scripts/check_floorplan.tcl`.
 
 ![partition, sixth build from the current RTL, final database](runs/ldpc_core_route.png)
 
-![top, sixth build, from synthesis on the partition's fifth build](runs/ldpc_cluster_route.png)
+![top, seventh build from the current RTL, final database](runs/ldpc_cluster_route.png)
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | BG1 iteration at Zc = 384, 32 lanes | at most 4,300 cycles | current RTL at the ports: 4,217 (default map), 3,944 (`bank_map`), 4,194 to 4,300 (eight random legal maps); 4,067 in the bench's workload run (`bank_map`, one block waits for dispatch) | `runs/verification.rst` |
 | Sustained rate, BG1 Zc = 384, 5 iterations, 4 cores | 1.5 Gbit/s (estimate) | current RTL: 1.53 Gbit/s (`bank_map`), 1.44 Gbit/s (default map) | `runs/verification.rst` |
 | Full memory test | at most 25,000 cycles | 20,320 | `runs/verification.rst` |
-| Setup at SS, 1.0 GHz, `func` | slack at least 0 | earlier RTL: partition +1.0 ps at sign-off; top +4.6 ps (fifth build), +3.9 ps (sixth); flat -77.5 ps (port budget) and -31.8 ps (one dispatch path) | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst`, `runs/own_checks.rst` |
-| Hold at SS and FF, every mode | slack at least 0 | earlier RTL: partition +28.7 / +7.7 ps; top +40.6 / +9.5 ps (fifth build) | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst` |
-| `shift`, `capture`, `bist` closed | slack at least 0 | earlier RTL: partition passes; top fifth build passes, sixth build `shift` -12.4 ps on `tdo` | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst` |
-| Partition | square, 54% utilization | 321.84 um square, 53.7% placed, 57.4% at sign-off (earlier RTL) | `runs/route_ldpc_core.rst`, `runs/signoff_ldpc_core.rst` |
+| Setup at SS, 1.0 GHz, `func` | slack at least 0 | current RTL: partition +3.6 ps at sign-off; top +3.6 ps (seventh build); flat timing not run on it (earlier RTL: -77.1 ps on the port budget, -61.6 ps on one dispatch path) | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst`, `runs/own_checks.rst` |
+| Hold at SS and FF, every mode | slack at least 0 | current RTL: partition +19.1 / +4.9 ps; top +10.0 ps at SS, -19.4 ps at FF (301 endpoints) and -6.8 ps at TT, with no repair on its extracted route | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst` |
+| `shift`, `capture`, `bist` closed | slack at least 0 | current RTL: partition passes; top `shift` setup +95.2 ps, `capture` setup -22.9 ps on `rst_n` into `top_rst_n`, hold as above | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst` |
+| Partition | square, 54% utilization | 321.84 um square, 57.2% at sign-off (current RTL) | `runs/route_ldpc_core.rst`, `runs/signoff_ldpc_core.rst` |
 | Block outline | 1.4:1, channels at most 12 um | 943.92 x 673.92 um (1.401), 10 um channels | `runs/route_ldpc_cluster.rst` |
-| Cells | 27,000 per core, 12,000 top (estimates) | earlier RTL: 64,572 and 34,660 at synthesis; 89,452 and 55,756 after repair and routing, fill and taps aside | `runs/synthesis.rst`, `runs/own_checks.rst` |
+| Cells | 27,000 per core, 12,000 top (estimates) | current RTL: 64,748 and 34,716 at synthesis; 87,524 in the partition at sign-off, 55,089 at the top (`scripts/check_floorplan.tcl`) | `runs/synthesis.rst`, `runs/signoff_ldpc_core.rst`, `runs/own_checks.rst` |
 | SLVT share | at most 28% | 0% (RVT and LVT only) | `runs/route_ldpc_core.rst` |
-| Scan | 8 chains a level, within 5% | earlier RTL: 8 x 1,269 to 1,270 in the partition, 8 x 1,050 to 1,051 top segments, every chain shifts in simulation of the routed netlists | `runs/own_checks.rst` |
+| Scan | 8 chains a level, within 5% | current RTL: 8 x 1,269 to 1,270 in the partition, 8 top segments of 1,048 to 1,049, chains of 6,124 to 6,129 cycles; every chain shifts in simulation of the routed netlists | `runs/own_checks.rst` |
 | Static IR drop | 0.5% partition, 2.5% top | earlier RTL: partition 0.29% VDD, 0.31% VSS; top 0.68% / 0.75% (sixth build, estimates on typical SRAM views) | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst` |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30 (90%), 20 of 20 (100%) on the current RTL, the same three survivors | `runs/verification.rst` |
 | Coverage | 90% lines and branches | 99.59% of lines, 99.64% of branches (current RTL) | `runs/verification.rst` |
 
 Open items are listed in `signoff/pending` and in the run records. The main ones:
 
-- No layout of the current RTL is finished; every sign-off row in `signoff/pending` describes a build of the earlier
-  RTL.
-- The partition's router markers at the pin edges of mirrored `u_llr_mem` SRAMs, likely the phase of the 2.7 um M5
-  strap pitch that puts a supply pair and its via stacks 0.8 um from those edges (a trial grid with a 1.0 um pin-side
-  halo keeps every strap 1.10 um away; not routed, not in the flow), and the `rtl` check's `tool:` row, to be tried
-  again on the new build.
-- The top: port-register balance in the tree (the tree builder balances neither the ingress port group nor single late
-  leaves), routing and `drc` on a finished build, the flat port budget definition, and dispatch-into-partition paths
-  that the partition's view passes.
+- Partition: one slew pin (needs a buffer on a routed wire), 4 router markers at SRAM pin edges (a trial grid with a
+  1.0 um pin-side macro halo keeps every M5 strap 1.10 um from them; not routed, not in the flow), and the `rtl`
+  check's `tool:` row.
+- Top: the repair on the extracted route, the second route and the `reroute` stage were not run on the seventh build,
+  which leaves hold -19.4 ps at FF, 89 slew pins and 28 router markers (four shorts); the capture bypass path `rst_n`
+  into `top_rst_n` (-22.9 ps), which runs through global placement buffers left where the fence members stood before
+  they were moved into their fence; `routing` and `drc` not run; flat timing not run on the current RTL.
+- Synthesis merges the four per-partition reset registers into `top_rst_n`.
 - Dispatch loads a core in 2,333 cycles at the ports, against the 817 to 1,133 of the Specification's latency table,
   so a third block waits for staging; the sustained rate is measured, not fixed.
 - The global route stage reads the SDC before its parasitics.
