@@ -625,8 +625,8 @@ A fifth trial changed a copy of ``flow/cts.tcl`` so that the port registers hang
 tree builder and the balance pads that buffer's group like a gate's. The tree builder gave them an H-tree of 42 leaf
 buffers at path depths 3 and 4, the group's mean came to 1,151.0 ps against a target of 1,155.2 ps, and after repair
 the 337 registers arrived from 1,039.3 to 1,194.3 ps around their own mean of 1,154.7 ps, 27 of them more than 50 ps
-from it, in two bands 50 ps apart (the two depths). The SRAM clock step also fed an egress SRAM from the new net. Setup after
-repair -52.2 ps at SS, hold -15.9 ps at FF (was +1.8 ps); with ``-balance_levels`` added to the tree builder's call
+from it, in two bands 50 ps apart (the two depths). The SRAM clock step also fed an egress SRAM from the new net.
+Setup after repair -52.2 ps at SS, hold -15.9 ps at FF (was +1.8 ps); with ``-balance_levels`` added to the tree builder's call
 every figure came out the same. The subtree needs leaves of one depth before the step can go
 into the flow, and a change to ``flow/cts.tcl`` makes the partition's tree stage run again on its next build.
 

@@ -339,4 +339,12 @@ start of the first two, on the constraints before ``10e9031``, was stopped once 
   ``shift`` and ``bist`` (``func``: 33.2 ps from the mean of 976.8 ps at SS, 0 of 337 over 50 ps); in ``capture`` 2
   of 339 lie over, the worst ``top_rst_n`` at 1,062 ps, 85.6 ps after the mean (75.6 ps at TT, 68.8 ps at FF).
 - ``crossings``, ``parasitics``, ``corners``, ``sdc``, ``constrained`` and ``exceptions`` pass.
-- ``placement``, ``grid``, ``power`` and ``macros`` (19 of 19) pass.
+- ``placement``, ``grid``, ``power`` and ``macros`` (19 of 19) pass; ``power`` reads 1,142 mW on the workload run at
+  TT, each partition counted with the 267.5 mW of its own run. ``ir`` passes at 0.78% VDD (5.48 mV at
+  ``u_egress/u_half1``'s SRAM) and 0.79% VSS (5.55 mV at ``sram_clock_buffer_0``) against 2.5%, over the 248 and 246
+  feed points of the bump list; both figures are estimates, since the top's SRAMs have typical views and Liberty
+  power only (54 min).
+- ``lvs`` open, 6 of 7 items (31 min, 27 GB at peak): 4 shorts, VDD to ``u_staging/net12275``, VSS to
+  ``u_staging/net11675``, ``u_staging/_1147_`` to ``_1190_`` and ``_1155_`` to ``_1157_``, the first route's four
+  short markers; no net open and every wire of the database in the GDS.
+- ``routing`` and ``drc`` were not run on this build.

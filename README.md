@@ -56,7 +56,12 @@ cycle figures measured at the ports (`runs/verification.rst`, "Measured cycle fi
   second route at the top) and the `reroute` stage left out for time, `fix` and `final` run by hand on the detailed
   route's database. The route left 28 markers, four of them shorts, 22 in `u_staging` near (471, 401) um. The flow's
   final report reads setup -22.0 ps at SS (`rst_n` into `top_rst_n`, the capture bypass) and hold -19.4 ps at FF (406
-  endpoints), with 89 pins over the 0.32 ns slew limit at SS. Sign-off figures are in the record.
+  endpoints), with 89 pins over the 0.32 ns slew limit at SS. Sign-off in parts: the function and logic checks pass
+  (`rtl`, `gatesim`, `bench`, `mutants`), as do `placement`, `grid`, `power`, `macros`, `ir` (0.78% VDD, 0.79% VSS,
+  estimates on typical SRAM views), `crossings` and the constraint checks; `func` setup +3.6 ps and `shift` setup
+  +95.2 ps at SS pass; open are `slack` (`capture` setup -22.9 ps, hold -19.4 ps at FF), `electrical` (89 pins),
+  `clocks` (`top_rst_n` 85.6 ps from the mean in `capture`; every port register within 33.2 ps in `func`) and `lvs`
+  (the four shorts); `routing` and `drc` were not run.
 
 ### Layouts of the earlier RTL
 
@@ -98,7 +103,7 @@ period, with the structural facts behind both checked by `scripts/check_floorpla
 | Cells | 27,000 per core, 12,000 top (estimates) | current RTL: 64,748 and 34,716 at synthesis; 87,524 in the partition at sign-off, 55,089 at the top (`scripts/check_floorplan.tcl`) | `runs/synthesis.rst`, `runs/signoff_ldpc_core.rst`, `runs/own_checks.rst` |
 | SLVT share | at most 28% | 0% (RVT and LVT only) | `runs/route_ldpc_core.rst` |
 | Scan | 8 chains a level, within 5% | current RTL: 8 x 1,269 to 1,270 in the partition, 8 top segments of 1,048 to 1,049, chains of 6,124 to 6,129 cycles; every chain shifts in simulation of the routed netlists | `runs/own_checks.rst` |
-| Static IR drop | 0.5% partition, 2.5% top | earlier RTL: partition 0.29% VDD, 0.31% VSS; top 0.68% / 0.75% (sixth build, estimates on typical SRAM views) | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst` |
+| Static IR drop | 0.5% partition, 2.5% top | current RTL: partition 0.27% VDD, 0.24% VSS; top 0.78% / 0.79% (seventh build, estimates on typical SRAM views) | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst` |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30 (90%), 20 of 20 (100%) on the current RTL, the same three survivors | `runs/verification.rst` |
 | Coverage | 90% lines and branches | 99.59% of lines, 99.64% of branches (current RTL) | `runs/verification.rst` |
 
