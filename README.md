@@ -13,12 +13,14 @@ The design is specified in `doc/spec.rst` and `doc/interface.rst`; `doc/design_r
 ## Status
 
 The design is **not signed off**. The RTL last changed to mend six faults found at the ports of `ldpc_cluster` and by
-the tests below. Both levels have now been laid out from the current RTL: the partition's sixth build, signed off with
-one electrical miss, four router markers and the `rtl` check under its `tool:` row, and the top's seventh build on it,
-taken to a final database without its repair on the routed database and judged in parts (below). The figures of this
-section come from commit `10e9031`'s flow and constraints, with the exceptions stated.
+the tests below. Both levels have now been laid out from the current RTL and judged by the sign-off command: the
+partition's sixth build ends SIGNOFF FAIL on one electrical miss, with four router markers and the `rtl` check under
+its `tool:` row open, and the top's seventh build on it, taken to a final database without its repair on the routed
+database, was judged in parts with misses in timing, slew, clocks and lvs (below). The partition's figures come from
+the flow of commit `10e9031` (unchanged for the partition since `3cfd829`), the top's from the flow of
+`1dbb5f9` and the sign-off constraints of `10e9031`.
 
-### RTL changes after the last layouts
+### RTL changes after the earlier layouts
 
 | Fault | Fixed in | Test that fails before the fix and passes after |
 | --- | --- | --- |
