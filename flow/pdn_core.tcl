@@ -73,7 +73,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRID
-# The fakeram supply pins are M4 bars across the whole macro, so M5 straps over the macro land on every bar.
+# The fakeram supply pins are M4 bars across the whole macro, so M5 straps over the macro land on every bar. The
+# signal pins are M4 pins on one edge, the west one in R0 and MX and the east one in MY and R180. With a halo of
+# 0.5 um on every side, the grid put an M5 strap 0.72 to 0.80 um from three pin edges, against 1.068 um or more
+# elsewhere, and the partition's sixth build kept its last 4 router markers (M4 spacing) at exactly those three edges.
+# A halo of 1.0 um on the pin edge, with the grid split by orientation, keeps every M5 strap 1.10 um or more from
+# every pin edge (scripts/check_floorplan.tcl, power/pin_edge_straps).
 set macro_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -86,10 +91,15 @@ set rams [lsearch -all -inline -not -glob $macro_masters fakeregfile_*]
 if {$register_files eq {} || $rams eq {}} {
   error "macro grid: register files {$register_files} or RAMs {$rams} not found"
 }
-define_pdn_grid -name macros -macro -cells $rams -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+foreach {grid orients halo} {
+  macros_west {R0 MX} {1.0 0.5 0.5 0.5}
+  macros_east {MY R180} {0.5 0.5 1.0 0.5}
+} {
+  define_pdn_grid -name $grid -macro -cells $rams -orient $orients -halo $halo
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+}
 
 # REGISTER FILE GRID
 # A 64x64 register file draws about 10 mA on 8.4 x 28 um, seven times the current density of a 256x128 RAM, and its

@@ -202,6 +202,52 @@ if {$level eq "ldpc_core"} {
   judge macros/orientation [expr {[llength $srams] && ![llength $turned]}] $detail
 }
 
+# The router left its last markers of the partition's sixth build (M4 spacing) at the three SRAM pin edges where an M5
+# supply strap stood 0.72 to 0.80 um off the edge. The grid keeps every M5 strap beside an SRAM's pin edge at least
+# 1.0 um from it.
+if {$level eq "ldpc_core"} {
+  set strap_clearance_um 1.0
+  set m5_straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+          lappend m5_straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set close {}
+  set nearest_um 1e9
+  set rams 0
+  foreach inst $srams {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    incr rams
+    set box [$inst getBBox]
+    # Pins on the west edge in R0, on the east edge in MY
+    set west [expr {[$inst getOrient] eq "R0"}]
+    set gap_um 1e9
+    foreach strap $m5_straps {
+      lassign $strap x0 y0 x1 y1
+      if {$y1 <= [$box yMin] || $y0 >= [$box yMax]} continue
+      if {$west && $x1 <= [$box xMin]} {
+        set gap_um [expr {min($gap_um, [microns [expr {[$box xMin] - $x1}]])}]
+      } elseif {!$west && $x0 >= [$box xMax]} {
+        set gap_um [expr {min($gap_um, [microns [expr {$x0 - [$box xMax]}]])}]
+      }
+    }
+    set nearest_um [expr {min($nearest_um, $gap_um)}]
+    if {$gap_um < $strap_clearance_um} {
+      lappend close "[$inst getName] [format %.3f $gap_um]"
+    }
+  }
+  set detail "[llength $m5_straps] M5 supply shapes; nearest to an SRAM pin edge [format %.3f $nearest_um] um"
+  append detail " over $rams SRAMs (at least $strap_clearance_um)"
+  if {[llength $close]} { append detail ", closer: [some $close {, }]" }
+  judge power/pin_edge_straps [expr {$rams && [llength $m5_straps] && ![llength $close]}] $detail
+}
+
 # PARTITIONS
 if {$level eq "ldpc_cluster"} {
   set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
