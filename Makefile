@@ -38,6 +38,9 @@ ldpc_cluster_sdc ?= constraints/ldpc_cluster/flow.sdc
 ldpc_cluster_constraints := $(wildcard constraints/ldpc_cluster/*.sdc)
 ldpc_cluster_floorplan := flow/floorplan_cluster.tcl
 ldpc_cluster_pdn := flow/pdn_cluster.tcl
+# Global placement's handling of the buffers it leaves outside fences, at the level that has fences
+ldpc_core_global_scripts :=
+ldpc_cluster_global_scripts := flow/fence_buffers.tcl
 # Settings that only the top's scripts read, in its environment and its stamps
 ldpc_cluster_env = PAIR_CHANNEL=$(PAIR_CHANNEL)
 ldpc_cluster_settings = $(PAIR_CHANNEL)
@@ -125,8 +128,8 @@ build/$(1)/scan/inputs.sha256: build/$(1)/pdn/$(1).odb flow/scan_swap.tcl flow/s
 build/$(1)/scan/$(1).odb: build/$(1)/scan/inputs.sha256
 	$$(call run,$(1),$$(call openroad_env,$(1)) INPUT=build/$(1)/pdn/$(1).odb OUTPUT=$$@ $(openroad) flow/scan_swap.tcl)
 
-build/$(1)/global/inputs.sha256: build/$(1)/scan/$(1).odb flow/global_place.tcl flow/setup.tcl $$($(1)_sdc) \
-  $$($(1)_constraints) FORCE
+build/$(1)/global/inputs.sha256: build/$(1)/scan/$(1).odb flow/global_place.tcl $($(1)_global_scripts) flow/setup.tcl \
+  $$($(1)_sdc) $$($(1)_constraints) FORCE
 	$$(call stamp,$$(call openroad_settings,$(1)))
 
 build/$(1)/global/$(1).odb: build/$(1)/global/inputs.sha256

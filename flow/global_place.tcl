@@ -18,6 +18,11 @@ foreach region [$block getRegions] {
 }
 
 # GLOBAL PLACEMENT
+# The instances before this stage, so that its own buffers can be told apart afterwards
+set placed_before {}
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] 1
+}
 # scan_en gets its own tree once the chains are stitched, so the timing-driven passes leave it alone.
 set_dont_touch [get_nets scan_en]
 # The routability passes diverged in one of two runs of the same partition netlist, so a divergence falls back to
@@ -50,6 +55,9 @@ foreach fence $fences {
     $group addInst $inst
   }
   puts "Fence $name: [llength $members] instances moved in"
+}
+if {[llength $fences]} {
+  source [file dirname [info script]]/fence_buffers.tcl
 }
 
 write_db $::env(OUTPUT)
