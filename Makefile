@@ -41,6 +41,9 @@ ldpc_cluster_pdn := flow/pdn_cluster.tcl
 # Global placement's handling of the buffers it leaves outside fences, at the level that has fences
 ldpc_core_global_scripts :=
 ldpc_cluster_global_scripts := flow/fence_buffers.tcl
+# Steps of the clock tree stage on the built tree, at one level only
+ldpc_core_cts_scripts :=
+ldpc_cluster_cts_scripts := flow/cts_cluster.tcl
 # Settings that only the top's scripts read, in its environment and its stamps
 ldpc_cluster_env = PAIR_CHANNEL=$(PAIR_CHANNEL)
 ldpc_cluster_settings = $(PAIR_CHANNEL)
@@ -255,13 +258,13 @@ ldpc_cluster_block_gds := build/ldpc_core/final/ldpc_core.gds
 GDS_ALLOW_EMPTY := fake.*
 
 define backend_rules
-build/$(1)/cts/inputs.sha256: build/$(1)/place/$(1).odb flow/cts.tcl $(backend_scripts) $$($(1)_sdc) $$($(1)_constraints) \
-  $($(1)_route_libs) $($(1)_route_libs_fast) $($(1)_route_latency) FORCE
+build/$(1)/cts/inputs.sha256: build/$(1)/place/$(1).odb flow/cts.tcl $($(1)_cts_scripts) $(backend_scripts) $$($(1)_sdc) \
+  $$($(1)_constraints) $($(1)_route_libs) $($(1)_route_libs_fast) $($(1)_route_latency) FORCE
 	$$(call stamp,$$(call cts_settings,$(1)))
 
 build/$(1)/cts/$(1).odb: build/$(1)/cts/inputs.sha256
-	$$(call run,$(1),$$(call backend_env,$(1)) INPUT=build/$(1)/place/$(1).odb OUTPUT=$$@ REPORT_DIR=$$(@D) \
-	  $(openroad) flow/cts.tcl)
+	$$(call run,$(1),$$(call backend_env,$(1)) CTS_SCRIPTS="$($(1)_cts_scripts)" INPUT=build/$(1)/place/$(1).odb \
+	  OUTPUT=$$@ REPORT_DIR=$$(@D) $(openroad) flow/cts.tcl)
 
 build/$(1)/grt/inputs.sha256: build/$(1)/cts/$(1).odb flow/global_route.tcl $(backend_scripts) $$($(1)_sdc) \
   $$($(1)_constraints) FORCE

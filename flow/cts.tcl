@@ -692,6 +692,14 @@ foreach entry $sram_clock_pins {
 global_connect
 estimate_parasitics -placement
 
+# LEVEL STEPS
+# Steps of one level only, on the built tree ahead of legalization and timing repair (CTS_SCRIPTS, set by make)
+if {[info exists ::env(CTS_SCRIPTS)]} {
+  foreach script $::env(CTS_SCRIPTS) {
+    source $script
+  }
+}
+
 # Clock slew left by the tree
 if {![llength $partition_clock_pins]} {
   set slews [lmap {net slew} [clock_pin_slews] {set slew}]
