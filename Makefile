@@ -197,10 +197,12 @@ LAYER_ADJUSTMENT ?= M2 0.25 M3 0.05 M4 0.25 M5 0.05 M6 0.25 M7 0.25
 # Hold repair at global route made no progress on the top in 12 minutes, so by default it is left out (1) and hold is
 # repaired at the tree and on the extracted route. 0 also stops the stage on any overflow.
 ALLOW_CONGESTION ?= 1
-# Passes of the first detailed route: the partition's first route only guides its repair and second route.
+# Passes of the first detailed route. A level in ECO_LEVELS takes one, since that route only gives its repair the
+# extracted wires and its second route the guides; the top's seventh build, without the repair, took 38.5 minutes for
+# the first of its eight passes and 141 minutes in all. A level routed once takes eight.
 DRT_END_ITERATION ?=
-ldpc_core_drt_end_iteration := 1
-ldpc_cluster_drt_end_iteration := 8
+ldpc_core_drt_end_iteration = $(if $(filter ldpc_core,$(ECO_LEVELS)),1,8)
+ldpc_cluster_drt_end_iteration = $(if $(filter ldpc_cluster,$(ECO_LEVELS)),1,8)
 drt_end_iteration = $(if $(DRT_END_ITERATION),$(DRT_END_ITERATION),$($(1)_drt_end_iteration))
 # The levels in ECO_LEVELS are repaired on their extracted first route and routed again (stages eco, egrt, edrt);
 # the others go from their first route to the final stage. Both levels' fifth builds were made so.
