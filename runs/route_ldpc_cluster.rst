@@ -720,6 +720,57 @@ since commit ``e2965b3`` the flow SDC bounds ``scan_in`` paths by half the shift
 register's scan input selected by ``scan_en`` (32 of 32 on this build; failing on a copy of its database with an
 ingress register's D pin moved onto ``scan_in[0]``).
 
+Trial of the eighth build's placement and tree steps, on the partition's sixth build
+------------------------------------------------------------------------------------
+
+Two top-only steps were added after the seventh build and tried from its synthesized netlist and the partition's
+sixth-build views, in a scratch build folder with the flow of this commit, four threads a stage
+(``make THREADS=4 ldpc_cluster-grt`` with the partition's views marked up to date): global placement 718 s,
+placement 915 s, tree 315 s, global route 1,324 s. The trial was stopped at global route, since the partition's next
+build changes its views and the top is then built again from its floorplan.
+
+- Global placement now takes out the buffers that its own timing-driven passes put on the nets of the fence members
+  before the members are moved into the fence (``flow/fence_buffers.tcl``, sourced by ``flow/global_place.tcl`` at
+  the level with fences): 55 buffers. Placement then buffers ``rst_n`` along a straight line from its pin at x 0 to
+  the fenced gate at x 350 um (an input buffer and three long-wire buffers at x 58, 153 and 249 um), with no buffer
+  east of the fence. ``rst_n`` into ``top_rst_n`` in ``capture`` at SS with ideal clocks and placement parasitics:
+  +182.3 ps.
+- The tree stage runs ``flow/cts_cluster.tcl`` on the built tree: the two registers that ``rst_n`` reaches through
+  logic alone (``u_reset_sync.u_sync.stage1`` and ``top_rst_n``), which ``capture`` makes port registers, get a
+  leaf of their own, fed by a chain of tree buffers from the register tree net and place whose estimated arrival lies
+  nearest the register mean. Here they were clocked at 1,249.2 ps against the mean of 1,163.7 ps on the tree's
+  leaves; the chain of seven buffers from ``clknet_1_0_2_clk_regs``, 179.5 um away, the last one added because the
+  first estimate left them 20 ps early, put them at 1,167.1 ps against 1,163.9 ps.
+
+.. list-table:: Trial against the seventh build, same netlist and views (ps, SS unless named)
+   :header-rows: 1
+
+   * - Figure
+     - Seventh build
+     - Trial
+   * - ``rst_n`` into ``top_rst_n``, ``capture``, tree database after repair
+     - -28.2
+     - +61.2
+   * - clock of ``top_rst_n`` after the register mean, tree database after repair (placement estimate)
+     - +72.9 (1,242.5 against 1,169.6)
+     - +4.7 (1,174.5 against 1,169.8)
+   * - flow SDC after the tree's repair: setup WNS (TNS); hold WNS at SS / FF
+     - -25.2 (-393.0); -7.1 / -33.5
+     - +0.6 (0.0); -7.0 / -33.3
+   * - global route after its repair: setup WNS (TNS); hold WNS at SS / FF
+     - -181.0 (-2,017.9); +20.2 / +4.4
+     - -21.3 (-345.8); +20.7 / -1.2
+   * - global route: overflow, wire length
+     - none, 1,090,522 um
+     - none, 1,089,321 um
+
+The ``capture`` and clock figures were read by own scripts on each tree database (not in the tree): the views and
+both corners loaded as in ``flow/scenes.tcl``, clock wires on M5, placement parasitics,
+``constraints/ldpc_cluster/capture.sdc`` read after the tree so that its port budgets count from the tree's arrivals,
+then ``report_checks -through rst_n`` and the clock pins' arrivals against the mean of every register of ``clk``
+outside the partitions.
+The other rows come from the stages' own reports.
+
 Open
 ----
 

@@ -18,7 +18,13 @@ partition's sixth build ends SIGNOFF FAIL on one electrical miss, with four rout
 its `tool:` row open, and the top's seventh build on it, taken to a final database without its repair on the routed
 database, was judged in parts with misses in timing, slew, clocks and lvs (below). The partition's figures come from
 the flow of commit `10e9031` (unchanged for the partition since `3cfd829`), the top's from the flow of
-`1dbb5f9` and the sign-off constraints of `10e9031`.
+`1dbb5f9` and the sign-off constraints of `10e9031`. The flow has changed since those builds (commits `cbd8283` to
+`b9c6af1`): the partition's SRAM grid keeps every M5 strap 1.10 um from the SRAM pin edges, global placement takes
+out its own buffers on the nets of the top's fence members, the top's tree gives the two registers that `rst_n`
+reaches in `capture` a leaf of their own, and a level repaired on its extracted route takes one pass of first route.
+No build of either level with these changes has been judged yet; the top's placement and tree steps were tried
+through global route on the seventh build's netlist (`runs/route_ldpc_cluster.rst`, "Trial of the eighth build's
+placement and tree steps").
 
 ### RTL changes after the earlier layouts
 
@@ -111,13 +117,15 @@ period, with the structural facts behind both checked by `scripts/check_floorpla
 
 Open items are listed in `signoff/pending` and in the run records. The main ones:
 
-- Partition: one slew pin (needs a buffer on a routed wire), 4 router markers at SRAM pin edges (a trial grid with a
-  1.0 um pin-side macro halo keeps every M5 strap 1.10 um from them; not routed, not in the flow), and the `rtl`
+- Partition: one slew pin (needs a buffer on a routed wire) and 4 router markers at SRAM pin edges on the sixth build
+  (the grid of `cbd8283` keeps every M5 strap 1.10 um from those edges; no build with it judged yet), and the `rtl`
   check's `tool:` row.
 - Top: the repair on the extracted route, the second route and the `reroute` stage were not run on the seventh build,
   which leaves hold -19.4 ps at FF, 89 slew pins and 28 router markers (four shorts); the capture bypass path `rst_n`
   into `top_rst_n` (-22.9 ps), which runs through global placement buffers left where the fence members stood before
-  they were moved into their fence; `routing` and `drc` not run; flat timing not run on the current RTL.
+  they were moved into their fence, and those registers' clock (85.6 ps from the mean in `capture`), both mended in
+  the flow (`e6f238d`, `ec83664`; +61.2 ps and 4.7 ps at the trial's tree) but not yet built at the top; `routing`
+  and `drc` not run; flat timing not run on the current RTL.
 - Synthesis merges the four per-partition reset registers into `top_rst_n`.
 - Dispatch loads a core in 2,333 cycles at the ports, against the 817 to 1,133 of the Specification's latency table,
   so a third block waits for staging; the sustained rate is measured, not fixed.
