@@ -35,6 +35,49 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# SRAM PIN EDGE VIA KEEP-OUT
+# Each SRAM obstructs M1 to M4 over its whole outline, and the kit spaces a shape from M4 metal wider than 25 nm by
+# 72 nm, from M2 metal by 18 nm. A via beside a pin edge lands its M4 or M2 enclosure closer than that: the partition's
+# seventh build ended its reroute with four M4 spacing markers where VIA34 sat on the M3 track 65 nm off a pin edge
+# (its M4 landing 45 nm from the SRAM), and its second route with eleven M2 markers where VIA23 sat on the track 29 nm
+# off (its M2 landing 15 nm from the SRAM). The router reported them and did not mend them. So M3 and the cut layer V4
+# are obstructed along every SRAM pin edge for KEEP_OUT_UM outside it: no M3 track there carries a wire or a VIA23 or
+# VIA34, and no VIA45 (M4 landing 23 nm each side) stands there. The pins are on M4 and are reached along M4 across the
+# strip. The grid keeps its M5 straps and their vias 1.0 um or more from these edges (check_floorplan.tcl). A database
+# that has the obstructions already (the repair stage's global route) gets none twice.
+set keep_out [expr {round(0.084 * $dbu)}]
+set existing {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  dict set existing [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+}
+set keep_out_edges 0
+set kept_before 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(MACROS)} continue
+  set outline [$inst getBBox]
+  set edges {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    if {[$pin xMin] == [$outline xMin]} { dict set edges west 1 }
+    if {[$pin xMax] == [$outline xMax]} { dict set edges east 1 }
+  }
+  foreach edge [dict keys $edges] {
+    set x [expr {$edge eq "west" ? [$outline xMin] - $keep_out : [$outline xMax]}]
+    foreach layer {M3 V4} {
+      set key [list $layer $x [$outline yMin] [expr {$x + $keep_out}] [$outline yMax]]
+      if {[dict exists $existing $key]} {
+        incr kept_before
+        continue
+      }
+      odb::dbObstruction_create $block [$tech findLayer $layer] {*}[lrange $key 1 end]
+    }
+    incr keep_out_edges
+  }
+}
+puts "SRAM pin edges kept free of vias: $keep_out_edges ($kept_before strips there already)"
+
 # GLOBAL ROUTE
 # A route that keeps overflow stops the stage, unless ALLOW_CONGESTION is set to carry the database on to detailed
 # routing. The second floorplan of the partition kept 10 after 20 passes, which detailed routing takes up.

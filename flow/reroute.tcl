@@ -59,10 +59,12 @@ if {[llength $markers] == 0} {
 
 # REROUTE
 # The router left these markers after its last pass; on the partition's fifth build, all 15 lay on M2 between the pin
-# edge of a mirrored SRAM and read data wires that drop from the first M3 track beside it. Each marker's window,
-# widened by REROUTE_BLOAT track pitches of its layer, is obstructed on that layer for this route only, and where the
-# marker lies against a macro's edge, the obstruction runs the whole length of that edge: with windows alone, a
-# route of the partition's fifth build moved 10 of its 15 markers a few hundred nanometres along the same SRAM edges.
+# edge of a mirrored SRAM and read data wires that drop from the first M3 track beside it. Where a marker lies against
+# a macro's edge, its window, widened by REROUTE_BLOAT track pitches of its layer, and that layer along the whole
+# length of the edge are obstructed for this route only: with windows alone, a route of the partition's fifth build
+# moved 10 of its 15 markers a few hundred nanometres along the same SRAM edges. A marker away from every macro edge
+# gets no obstruction: on the partition's seventh build, 25 of the 34 markers left by a reroute that obstructed every
+# window were shorts against the windows laid over cell pins in u_cn_lanes logic.
 # The detailed route is then run again from the global route's guides. Every signal wire is taken out first: with
 # the other wires kept, the router stopped two minutes into its first pass on a pin of an untouched net that had no
 # access point (DRT-1231). The obstructions are removed before the database is written.
@@ -105,8 +107,10 @@ foreach marker $markers {
   lassign [dict get $marker box] x1 y1 x2 y2
   set box [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] \
     [expr {round($y2 * $dbu)}]]
-  set shapes [list [list [expr {[lindex $box 0] - $bloat}] [expr {[lindex $box 1] - $bloat}] \
-    [expr {[lindex $box 2] + $bloat}] [expr {[lindex $box 3] + $bloat}]]]
+  set window [list [expr {[lindex $box 0] - $bloat}] [expr {[lindex $box 1] - $bloat}] \
+    [expr {[lindex $box 2] + $bloat}] [expr {[lindex $box 3] + $bloat}]]
+  set shapes {}
+  set at_edge 0
   foreach name [dict get $marker cells] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -114,11 +118,17 @@ foreach marker $markers {
     }
     if {[[$inst getMaster] isBlock]} {
       set strip [edge_strip $box $inst $bloat]
+      if {$strip ne {}} {
+        set at_edge 1
+      }
       if {$strip ne {} && [lsearch -exact $strips [list [$layer getName] {*}$strip]] < 0} {
         lappend strips [list [$layer getName] {*}$strip]
         lappend shapes $strip
       }
     }
+  }
+  if {$at_edge} {
+    lappend shapes $window
   }
   foreach shape $shapes {
     lappend obstructions [odb::dbObstruction_create $block $layer {*}$shape]
@@ -140,7 +150,8 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-puts "Obstructions: [llength $obstructions], [llength $strips] of them along macro edges; nets named by markers: [dict size $marked]; signal wires taken out: $destroyed"
+puts "Obstructions: [llength $obstructions], [llength $strips] of them along macro edges, the rest windows of markers\
+  there; nets named by markers: [dict size $marked]; signal wires taken out: $destroyed"
 if {![grt::have_routes]} {
   error "the input database has no global route"
 }

@@ -202,9 +202,10 @@ if {$level eq "ldpc_core"} {
   judge macros/orientation [expr {[llength $srams] && ![llength $turned]}] $detail
 }
 
-# The router left its last markers of the partition's sixth build (M4 spacing) at the three SRAM pin edges where an M5
-# supply strap stood 0.72 to 0.80 um off the edge. The grid keeps every M5 strap beside an SRAM's pin edge at least
-# 1.0 um from it.
+# The global route stage obstructs M3 and V4 for 0.084 um outside every SRAM pin edge so that no via lands its M2 or
+# M4 enclosure within the kit's spacing of the SRAM (flow/global_route.tcl); the supply's via stacks on its M5 straps
+# must stand clear of that strip and of the pin escape beyond it. The grid keeps every M5 strap beside an SRAM's pin
+# edge at least 1.0 um from it.
 if {$level eq "ldpc_core"} {
   set strap_clearance_um 1.0
   set m5_straps {}
