@@ -4,9 +4,10 @@
 # registers' mean arrival. They stand in the test control fence at the west end of the die, where the leaves hang on
 # long nets from the fifth level: on the top's seventh build they arrived 73 ps after the mean at the tree (placement
 # estimate) and 85.6 ps after it at sign-off (at most 50). They get a leaf of their own, fed from the register tree
-# net and place that give the estimated arrival nearest the mean, by the estimate and the chain of the SRAM feeds
-# above (0.3 ps an um of wire, 27 ps a buffer, a repeater every 50 um). On that build's tree database this put both
-# at 1,161.6 ps against the mean of 1,169.7 ps (they were at 1,242.5).
+# net and the pin on it whose own arrival gives the estimated arrival nearest the mean, by the estimate of the chain
+# of the SRAM feeds above (0.3 ps an um of wire, 27 ps a buffer, a repeater every 50 um), and the chain is then
+# lengthened or shortened by measure. On the tree database of the top's eighth build (partition's seventh build) this
+# put both at 1,173.9 ps against the mean of 1,172.1 ps (at 1,233.1 against 1,164.1 from the driver's arrival alone).
 estimate_parasitics -placement
 set reset_registers {}
 set pending [list [[$block findBTerm rst_n] getNet]]
@@ -68,11 +69,17 @@ foreach tree_net [tree_nets $root_net] {
       || [string match partition_clock* [[$driver getInst] getName]]} {
     continue
   }
-  set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-  if {$arrival < $target - 300.0 || $arrival > $target} {
+  set driver_arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] \
+    arrival_max_rise]
+  if {$driver_arrival < $target - 300.0 || $driver_arrival > $target} {
     continue
   }
   foreach member [$tree_net getITerms] {
+    if {[[$member getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    # The tap's arrival is the member pin's own, wire from the driver included
+    set arrival [get_property [get_pins [[$member getInst] getName]/[[$member getMTerm] getName]] arrival_max_rise]
     lassign [$member getAvgXY] found x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     set wire [expr {0.3 * $distance / $dbu}]
@@ -102,20 +109,31 @@ foreach inst $reset_registers {
   $clock_pin connect $leaf
 }
 # The estimate behind the choice is coarse over a long chain: while the leaf arrives more than half a buffer early,
-# one more buffer goes ahead of it.
+# one more buffer goes ahead of it, and while it arrives more than half a buffer late, the chain buffer ahead of it is
+# taken out. On the top's eighth build the tap's driver arrival and 27 ps a buffer put the leaf 69.0 ps after the mean.
 set leaf_buffer [$block findInst reset_clock_leaf]
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set first_clock [get_pins [[lindex $reset_registers 0] getName]/CLK]
   set early [expr {[mean_register_arrival clk] - [get_property $first_clock arrival_max_rise]}]
-  if {$early <= 13.5} {
+  set input [$leaf_buffer findITerm A]
+  if {$early > 13.5} {
+    set feed [clock_buffer reset_clock_pad_$round [$input getNet] $pin_x $pin_y]
+    $input disconnect
+    $input connect $feed
+    incr chain
+  } elseif {$early < -13.5 && $chain > 0} {
+    set ahead [[[$input getNet] getFirstOutput] getInst]
+    set ahead_net [$input getNet]
+    set feed [[$ahead findITerm A] getNet]
+    $input disconnect
+    $input connect $feed
+    odb::dbInst_destroy $ahead
+    odb::dbNet_destroy $ahead_net
+    incr chain -1
+  } else {
     break
   }
-  set input [$leaf_buffer findITerm A]
-  set feed [clock_buffer reset_clock_pad_$round [$input getNet] $pin_x $pin_y]
-  $input disconnect
-  $input connect $feed
-  incr chain
 }
 estimate_parasitics -placement
 puts [format "Reset port registers: %d on their own leaf from %s (%.1f ps, %.1f um away, %d chain buffers)" \
