@@ -771,6 +771,43 @@ then ``report_checks -through rst_n`` and the clock pins' arrivals against the m
 outside the partitions.
 The other rows come from the stages' own reports.
 
+Eighth build through global route, on the partition's seventh build
+--------------------------------------------------------------------
+
+``make THREADS=8 ldpc_cluster-final`` with the flow of commit ``852913c`` and the global route stage of ``7b8577e``
+(SRAM pin edge via keep-out), on the partition's seventh build, stopped by hand when it reached the first detailed
+route: the partition is built again (its eighth build) and its views change, so the top is built again from its
+floorplan. Synthesis and the steps before global placement were made again from the same RTL.
+
+.. list-table:: Eighth build through global route (flow SDC, ps, SS unless named)
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - global placement (793 s)
+     - 470 instances moved into the test control fence; 56 of global placement's buffers on their nets taken out
+   * - placement (1,160 s)
+     - legal, repaired
+   * - tree (401 s)
+     - trunk of 15 buffers, 97 balance buffers, group means 1,132.1 to 1,173.4 ps; the reset leaf from
+       ``clknet_4_2_0_clk_regs`` (driver at 1,073.8 ps, 36.8 um away, 2 chain buffers) put ``top_rst_n`` and
+       ``u_reset_sync.u_sync.stage1`` at 1,233.1 ps against the mean of 1,164.1 ps, 69.0 ps late; after the tree's
+       repair setup -3.9 ps (TNS -16.6), hold +36.9 ps at SS and +1.0 ps at FF
+   * - global route (855 s)
+     - 8 SRAM pin edges kept free of vias, no overflow, 1,104,520 um; setup -109.3 ps before its repair and -10.1 ps
+       after (TNS -58.7, ``m_axis_tready`` into ``u_egress/m_axis_tdata``), hold +21.3 ps at SS and +2.1 ps at FF
+
+The reset leaf was chosen by the arrival at its tap net's driver, and the tap pin stood at the far end of a long
+level-4 net. Since commit ``f47e1ad`` each candidate pin is timed from its own arrival, and the chain is shortened as
+well as lengthened by measure. A harness that takes the stage's reset leaf out of this build's tree database and runs
+the new step on it (own script, not in the flow) put both registers at 1,173.9 ps against the mean of 1,172.1 ps, from
+``clknet_1_0_2_clk_regs`` at 927.8 ps, 184.4 um away, with 7 chain buffers; with the chain forced 3 buffers too long,
+the step shortened it from 9 to 7 and ended at the same arrival.
+
+The egress output registers that ``m_axis_tready`` reaches hang on leaves of the fifth tree level and arrive about
+120 ps before the register mean at the tree's estimate (1,038.9 to 1,049.2 ps against 1,167.7 ps), as on the seventh
+build's tree (1,027.1 ps against 1,167.0 ps), whose sign-off found every port register within 33.2 ps of the mean.
+
 Open
 ----
 
