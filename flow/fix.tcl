@@ -18,7 +18,9 @@ report_scenes $reports/pre_fix.txt
 # The last misses on the routed database are mended by swapping cells between the RVT and LVT flavours of the same
 # name, which differ only in their threshold implant layers, so every pin, wire and extracted parasitic stays as it is
 # and no route is needed. Setup misses at SS take LVT cells on their worst path, the slowest arc first, and hold
-# misses take RVT cells on theirs, from the endpoint back. A swap is taken back when it brings the other side's worst
+# misses take RVT cells on theirs, from the endpoint back; a clock gate that ends a setup path is swapped after the
+# path's cells (the partition's eighth build kept -1.2 ps at SS into u_layer_seq/u_swap_gate's enable with every cell
+# on the path LVT and the gate RVT). A swap is taken back when it brings the other side's worst
 # slack in any scene below the lower of its value at the start and its floor (FIX_HOLD_FLOOR for hold, the setup
 # target for setup). Hold buffers keep their flavour in the setup pass.
 proc worst {side} {
@@ -96,6 +98,15 @@ proc swap_pass {side scenes target from to guard_side guard_floor log_name} {
         set cells [path_cells $path_end]
         if {$side eq "max"} {
           set cells [lsort -real -decreasing -index 1 $cells]
+          # A clock gate that ends the path comes last: its setup time is the endpoint's, and its own clock arc moves
+          # the gated registers, which the hold guard judges.
+          set end_pin [get_property $path_end endpoint]
+          if {![get_property $end_pin is_port]} {
+            set gate [sta::sta_to_db_inst [get_cells -of_objects $end_pin]]
+            if {[string match ICG* [[$gate getMaster] getName]]} {
+              lappend cells [list $gate 0.0]
+            }
+          }
         } else {
           set cells [lreverse $cells]
         }
