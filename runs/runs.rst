@@ -356,6 +356,34 @@ routing.
      - 28 (router, after nine passes), four of them shorts
      - 89 slew pins over 320 ps at SS; 106 of 337 port registers over 50 ps from the register mean at the tree
 
+   * - partition, seventh build: grid of ``cbd8283`` from its grid stage (``route_ldpc_core.rst``)
+     - ``ldpc_core``
+     - final database; ``routing``, ``slack``, ``clocks``, ``electrical`` and ``rtl`` run alone
+     - +3.2 at sign-off's ``slack``
+     - 0
+     - +33.6 ps SS, +10.7 ps FF
+     - 0 at global route
+     - 7 (sign-off ``routing``): 5 M4 at SRAM pin edges, 2 M3 at a VSS via stack
+     - 57% utilization; no pin over a slew limit
+   * - top, eighth build through global route on the partition's seventh build (``route_ldpc_cluster.rst``)
+     - ``ldpc_cluster``
+     - global route, stopped before detailed route
+     - -10.1 (global route, after its repair)
+     - -58.7
+     - +21.3 ps SS, +2.1 ps FF (global route)
+     - 0
+     - not run
+     - reset leaf 69.0 ps after the register mean at the tree
+   * - partition, eighth build: SRAM pin edge via keep-out from global route (``route_ldpc_core.rst``)
+     - ``ldpc_core``
+     - ``fix`` (final database, views and sign-off to come)
+     - +3.6 (``fix``, extracted)
+     - 0
+     - +22.9 ps SS, +11.6 ps FF (``fix``)
+     - 0 at global route
+     - 0 (router, after ``reroute``); second route 4 at supply via stacks
+     - 57% utilization
+
 Other records: ``model_cycles.rst`` (cycle model by cause), ``verification.rst`` (testbench, coverage and mutants),
 ``own_checks.rst`` (the project's own checks), ``power_grid.rst`` (grids against the IR targets),
 ``signoff_ldpc_cluster.rst`` (the top's sign-off checks).

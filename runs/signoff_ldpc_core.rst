@@ -520,3 +520,32 @@ It wrote ``runs/signoff.csv`` (setup 3.6 ps, hold 4.9 ps, 267.5 mW, 1,078,705 um
 87,524 placed cells). The project's checks on the same database pass: ``scripts/check_floorplan.tcl`` with
 ``LEVEL=ldpc_core STAGE=final`` (17 of 17, SLVT 0 of 87,524 cells), ``scripts/scan_shift.sh`` on the final netlist (8
 chains of 1,269 to 1,270 cycles) and ``scripts/gate_bench.sh`` on the final netlist (7 of 7 runs).
+
+Seventh build: checks run alone
+-------------------------------
+
+The partition's seventh build (``route_ldpc_core.rst``, "Seventh build") was judged by single checks only, signoff
+1.6d, each with its own ``--out`` in this checkout: no whole run, so no verdict and no ``runs/signoff.csv`` row.
+
+.. list-table:: Seventh build, checks run alone
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``--only routing``
+     - fails: 7 markers, no short and no open, 1,077,600 um of wire: 5 M4 metal spacing between an SRAM and a net
+       beside its pin edge (``u_llr_mem`` bank 0 ``g_half[0]`` at (194.942, 25.788), (194.942, 70.620) and (194.942,
+       79.260) um, bank 3 ``g_half[0]`` at (239.222, 76.908) um, ``u_cm_mem`` ``g_tier[2].g_column[2]`` at (161.439,
+       120.684) um) and 2 M3 metal spacing between ``net13335`` and a VSS via stack at (155.332, 119.897) and
+       (155.332, 120.404) um
+   * - ``--only electrical,slack,clocks -j 2`` (45 min)
+     - ``slack`` passes, 72 of 72: setup +3.2 ps at SS (``u_layer_seq/layer_word[3][0]`` into ``read_bank[1]``),
+       +207.3 ps at TT, +267.9 ps at FF; hold +33.6 ps at SS, +24.8 ps at TT, +10.7 ps at FF. ``clocks`` passes, 20
+       of 20: port registers 31.7 ps from the mean at SS (``bist_fail[4]``, 0 of 416 over), clock slew 36.0 ps at
+       TT. ``electrical``: no pin over a slew or capacitance limit (worst slew 0.283 ns at SS on
+       ``u_cn_lanes/check_new[0][51]``'s SE); the check fails only on its pending row ``ldpc_core:electrical``, under
+       which nothing fails
+   * - ``--only rtl`` (238 s)
+     - passes, 6 of 6, compared with ``scan_en`` and ``test_mode`` at 0; the note says that nothing fails under the
+       ``tool:`` row ``ldpc_core:rtl:registers``. The sixth build's final netlist, from the same synthesized
+       netlist, left 89 registers unpaired; the row stays until a whole run of the build in hand reads it

@@ -13,18 +13,25 @@ The design is specified in `doc/spec.rst` and `doc/interface.rst`; `doc/design_r
 ## Status
 
 The design is **not signed off**. The RTL last changed to mend six faults found at the ports of `ldpc_cluster` and by
-the tests below. Both levels have now been laid out from the current RTL and judged by the sign-off command: the
+the tests below. Both levels have been laid out from the current RTL and judged by the sign-off command: the
 partition's sixth build ends SIGNOFF FAIL on one electrical miss, with four router markers and the `rtl` check under
 its `tool:` row open, and the top's seventh build on it, taken to a final database without its repair on the routed
-database, was judged in parts with misses in timing, slew, clocks and lvs (below). The partition's figures come from
-the flow of commit `10e9031` (unchanged for the partition since `3cfd829`), the top's from the flow of
-`1dbb5f9` and the sign-off constraints of `10e9031`. The flow has changed since those builds (commits `cbd8283` to
-`b9c6af1`): the partition's SRAM grid keeps every M5 strap 1.10 um from the SRAM pin edges, global placement takes
-out its own buffers on the nets of the top's fence members, the top's tree gives the two registers that `rst_n`
-reaches in `capture` a leaf of their own, and a level repaired on its extracted route takes one pass of first route.
-No build of either level with these changes has been judged yet; the top's placement and tree steps were tried
-through global route on the seventh build's netlist (`runs/route_ldpc_cluster.rst`, "Trial of the eighth build's
-placement and tree steps").
+database, was judged in parts with misses in timing, slew, clocks and lvs (below). Those figures come from the flow of
+commit `10e9031` (partition; unchanged for it since `3cfd829`) and of `1dbb5f9` with the sign-off constraints of
+`10e9031` (top).
+
+Later builds of the partition, not yet judged by a whole sign-off run: the seventh (SRAM grid of `cbd8283`) passes
+`slack`, `clocks`, `electrical` and `rtl` in runs of those checks alone and leaves 7 routing markers, five of them at
+SRAM pin edges, where a via on the M3 track beside the edge lands its M4 enclosure 45 nm from the SRAM against the
+kit's 72 nm. The global route stage now keeps M3 and V4 clear for 0.084 um outside every SRAM pin edge (`7b8577e`),
+and the eighth build, made with it from global route, has no marker at any SRAM edge: its second route left four at supply via stacks in a channel mouth, the
+`reroute` stage none, and the `fix` stage, which now also swaps a clock gate that ends a setup path (`6fbe24f`),
+setup +3.6 ps and hold +22.9 / +11.6 ps at SS / FF on the flow's extraction. Its final database was being written
+at this commit; its views, a whole sign-off run and the top on it are next. The top's eighth
+build was taken through global route on the partition's seventh build (no overflow, setup -10.1 ps after its repair)
+and stopped there for the partition's next views; its tree's reset leaf came 69 ps late, and the step is corrected
+(`f47e1ad`, +1.8 ps on that tree). Records: `runs/route_ldpc_core.rst` ("Seventh build", "Eighth build"),
+`runs/route_ldpc_cluster.rst` ("Eighth build through global route").
 
 ### RTL changes after the earlier layouts
 
@@ -94,7 +101,7 @@ The top's `func`, `capture` and `bist` constraints declare paths from the `scan_
 partitions' `scan_in` and `scan_out` pins false, and the flow SDC bounds these shift-only paths by half the shift
 period, with the structural facts behind both checked by `scripts/check_floorplan.tcl`.
 
-![partition, sixth build from the current RTL, final database](runs/ldpc_core_route.png)
+![partition, eighth build from the current RTL, final database](runs/ldpc_core_route.png)
 
 ![top, seventh build from the current RTL, final database](runs/ldpc_cluster_route.png)
 
@@ -117,15 +124,17 @@ period, with the structural facts behind both checked by `scripts/check_floorpla
 
 Open items are listed in `signoff/pending` and in the run records. The main ones:
 
-- Partition: one slew pin (needs a buffer on a routed wire) and 4 router markers at SRAM pin edges on the sixth build
-  (the grid of `cbd8283` keeps every M5 strap 1.10 um from those edges; no build with it judged yet), and the `rtl`
-  check's `tool:` row.
+- Partition: a whole sign-off run of the eighth build (no router marker after `reroute`, setup +3.6 ps at SS on the
+  flow's extraction), whose pending rows for `electrical` and `rtl` stay until that run reads them (the seventh build
+  passes both alone); the supply via stacks at the message SRAM channel's mouth, where the second route left its
+  last markers (a grid without the redundant row-end pair is tried, not built).
 - Top: the repair on the extracted route, the second route and the `reroute` stage were not run on the seventh build,
   which leaves hold -19.4 ps at FF, 89 slew pins and 28 router markers (four shorts); the capture bypass path `rst_n`
   into `top_rst_n` (-22.9 ps), which runs through global placement buffers left where the fence members stood before
   they were moved into their fence, and those registers' clock (85.6 ps from the mean in `capture`), both mended in
-  the flow (`e6f238d`, `ec83664`; +61.2 ps and 4.7 ps at the trial's tree) but not yet built at the top; `routing`
-  and `drc` not run; flat timing not run on the current RTL.
+  the flow (`e6f238d`, `ec83664`, `f47e1ad`; the eighth build's tree put the reset leaf 69 ps late before
+  `f47e1ad`, 1.8 ps after it in a harness) but not yet built past global route at the top; `routing` and `drc` not
+  run; flat timing not run on the current RTL.
 - Synthesis merges the four per-partition reset registers into `top_rst_n`.
 - Dispatch loads a core in 2,333 cycles at the ports, against the 817 to 1,133 of the Specification's latency table,
   so a third block waits for staging; the sustained rate is measured, not fixed.
