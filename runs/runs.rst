@@ -376,10 +376,10 @@ routing.
      - reset leaf 69.0 ps after the register mean at the tree
    * - partition, eighth build: SRAM pin edge via keep-out from global route (``route_ldpc_core.rst``)
      - ``ldpc_core``
-     - ``fix`` (final database, views and sign-off to come)
-     - +3.6 (``fix``, extracted)
+     - final database (views and sign-off to come)
+     - +3.6 (final report)
      - 0
-     - +22.9 ps SS, +11.6 ps FF (``fix``)
+     - +22.9 ps SS, +11.4 ps FF (final report)
      - 0 at global route
      - 0 (router, after ``reroute``); second route 4 at supply via stacks
      - 57% utilization

@@ -26,8 +26,8 @@ SRAM pin edges, where a via on the M3 track beside the edge lands its M4 enclosu
 kit's 72 nm. The global route stage now keeps M3 and V4 clear for 0.084 um outside every SRAM pin edge (`7b8577e`),
 and the eighth build, made with it from global route, has no marker at any SRAM edge: its second route left four at supply via stacks in a channel mouth, the
 `reroute` stage none, and the `fix` stage, which now also swaps a clock gate that ends a setup path (`6fbe24f`),
-setup +3.6 ps and hold +22.9 / +11.6 ps at SS / FF on the flow's extraction. Its final database was being written
-at this commit; its views, a whole sign-off run and the top on it are next. The top's eighth
+setup +3.6 ps and hold +22.9 / +11.6 ps at SS / FF on the flow's extraction (+3.6 ps and +22.9 / +11.4 ps on the
+final stage's report). Its timing views, a whole sign-off run and the top on it are next. The top's eighth
 build was taken through global route on the partition's seventh build (no overflow, setup -10.1 ps after its repair)
 and stopped there for the partition's next views; its tree's reset leaf came 69 ps late, and the step is corrected
 (`f47e1ad`, +1.8 ps on that tree). Records: `runs/route_ldpc_core.rst` ("Seventh build", "Eighth build"),
