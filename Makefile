@@ -207,7 +207,9 @@ drt_end_iteration = $(if $(DRT_END_ITERATION),$(DRT_END_ITERATION),$($(1)_drt_en
 # The levels in ECO_LEVELS are repaired on their extracted first route and routed again (stages eco, egrt, edrt);
 # the others go from their first route to the final stage. Both levels' fifth builds were made so.
 ECO_LEVELS ?= ldpc_core ldpc_cluster
-ECO_END_ITERATION ?= 8
+# The second route may take as many passes as the reroute stage, which routes again from the same guides and only
+# adds obstructions at macro edges: markers elsewhere are left to these passes, not to a whole further route.
+ECO_END_ITERATION ?= 16
 # The second detailed route follows the guides of ECO_GUIDES: eco keeps the first route's global route, with only the
 # nets that the repair touched routed again; egrt routes the repaired database globally from the start.
 ECO_GUIDES ?= eco
