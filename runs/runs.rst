@@ -383,6 +383,16 @@ routing.
      - 0 at global route
      - 0 (router, after ``reroute``); second route 4 at supply via stacks
      - 57% utilization
+   * - partition, ninth build from synthesis, second route to 16 passes (``route_ldpc_core.rst``,
+       ``signoff_ldpc_core.rst``)
+     - ``ldpc_core``
+     - final database, GDS and timing views; sign-off checks run alone
+     - +3.2 (sign-off ``slack``)
+     - 0
+     - +23.1 ps SS, +8.3 ps FF (sign-off ``slack``)
+     - 0 at global route
+     - 0 (second route, twelfth pass); sign-off ``routing`` not finished
+     - 57% utilization
 
 Other records: ``model_cycles.rst`` (cycle model by cause), ``verification.rst`` (testbench, coverage and mutants),
 ``own_checks.rst`` (the project's own checks), ``power_grid.rst`` (grids against the IR targets),

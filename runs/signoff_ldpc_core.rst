@@ -549,3 +549,34 @@ The partition's seventh build (``route_ldpc_core.rst``, "Seventh build") was jud
      - passes, 6 of 6, compared with ``scan_en`` and ``test_mode`` at 0; the note says that nothing fails under the
        ``tool:`` row ``ldpc_core:rtl:registers``. The sixth build's final netlist, from the same synthesized
        netlist, left 89 registers unpaired; the row stays until a whole run of the build in hand reads it
+
+Ninth build: checks run alone
+-----------------------------
+
+The partition's ninth build (``route_ldpc_core.rst``, "Ninth build") was judged by checks run alone, signoff 1.6d, in
+one run (``signoff run signoff/ldpc_core.toml --only routing,slack,clocks,electrical,rtl -j 5 --out
+build/signoff/ldpc_core_nine_parts``): no whole run, so no verdict and no ``runs/signoff.csv`` row. The run shared the
+machine with a CI run and the top's placement.
+
+.. list-table:: Ninth build, checks run alone
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slack`` (1,056 s)
+     - passes, 72 of 72: setup +3.2 ps at SS (``u_layer_seq/layer_word[2][1]`` into ``issue_rotation[1]``), +191.5 ps
+       at TT, +255.3 ps at FF; hold +23.1 ps at SS and TT (an SRAM of ``u_cm_mem`` into its ``bist_err`` register),
+       +8.3 ps at FF; paths that touch an SRAM are estimates on its typical-only view
+   * - ``electrical`` (1,054 s)
+     - no pin over a slew or capacitance limit (worst slew 0.290 ns against 0.32 ns at SS on the SE pin of a
+       ``u_llr_mem`` write data register); the check fails only on its pending row ``ldpc_core:electrical``, under
+       which nothing fails, and the row is removed
+   * - ``rtl`` (383 s)
+     - open, 5 of 6, under the ``tool:`` row ``ldpc_core:rtl:registers``: 89 of 10,179 registers' next states differ
+       from the RTL, all in ``u_cn_lanes`` lanes 1 to 3, with 49 registers of the final netlist unpaired, as on the
+       sixth build; compared with ``scan_en`` and ``test_mode`` at 0. ``scripts/gate_bench.sh`` on the final netlist
+       passes 7 of 7 runs
+   * - ``clocks``, ``routing``
+     - not finished: the run was stopped after 50 minutes, when these records were written, with ``clocks`` in its
+       per-mode audits and ``routing`` in its tiled marker check; neither result is taken, and both wait for the
+       build's whole sign-off run
