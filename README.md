@@ -24,17 +24,17 @@ the partition's bench (7 runs, at `964ffdd`) pass.
 
 A finished layout is one taken through every stage to GDS and judged by a whole run of the sign-off command.
 
-- Partition (`ldpc_core`): no layout of the current RTL has finished. The sixth build (flow of `10e9031`) is the
-  last judged by a whole sign-off run (`runs/signoff_ldpc_core.rst`, "Eighth full sign-off run"): SIGNOFF FAIL on
-  one `electrical` pin (`u_cn_lanes/check_old[0][0]` D at 0.338 ns against 0.32 ns at SS), with `routing` open on 4
-  M4 markers at SRAM pin edges and `rtl` under its `tool:` row; it holds the partition's mends. The newest layout,
-  the ninth build (flow of `d007c4c`, `runs/route_ldpc_core.rst`, "Ninth build"), is taken through every stage to
-  GDS and its timing views, with no router marker after its second route, and judged by sign-off checks run alone
-  (`runs/signoff_ldpc_core.rst`, "Ninth build: checks run alone"): `slack` passes 72 of 72 (setup +3.2 ps at SS,
-  hold +23.1 ps at SS and +8.3 ps at FF), `electrical` has no pin over a limit (it fails only on its stale pending
-  row, now removed), and `clocks` and `routing` did not finish in that run; `rtl` is open under its `tool:` row (89
-  of 10,179 registers of `u_cn_lanes` lanes 1 to 3 unpaired), with `scripts/gate_bench.sh` passing 7 of 7 runs on
-  the final netlist standing in. Its whole sign-off run has not been made.
+- Partition (`ldpc_core`): no layout of the current RTL has finished. The sixth build (flow of `10e9031`) is the last
+  judged by a whole sign-off run (`runs/signoff_ldpc_core.rst`, "Eighth full sign-off run"): SIGNOFF FAIL on one
+  `electrical` pin (`u_cn_lanes/check_old[0][0]` D at 0.338 ns against 0.32 ns at SS), with `routing` open on 4 M4
+  markers at SRAM pin edges and `rtl` under its `tool:` row; it holds the partition's mends. The newest layout, the
+  ninth build (flow of `d007c4c`, `runs/route_ldpc_core.rst`, "Ninth build"), is taken through every stage to GDS and
+  its timing views, with no router marker after its second route, and judged by sign-off checks run alone
+  (`runs/signoff_ldpc_core.rst`, "Ninth build: checks run alone"): `slack` passes 72 of 72 (setup +3.2 ps at SS, hold
+  +23.1 ps at SS and +8.3 ps at FF), `electrical` has no pin over a limit (it fails only on its stale pending row, now
+  removed), `clocks` passes 20 of 20, and `routing` did not finish in that run; `rtl` is open under its `tool:` row (89
+  of 10,179 registers of `u_cn_lanes` lanes 1 to 3 unpaired), with `scripts/gate_bench.sh` passing 7 of 7 runs on the
+  final netlist standing in. Its whole sign-off run has not been made.
 - Top (`ldpc_cluster`): no layout of the top has finished. The last one taken to a final database is the seventh
   build (flow of `1dbb5f9` with the sign-off constraints of `10e9031`, on the partition's sixth build), whose RTL is
   the current RTL and so holds every mend above. It was made without the repair on the extracted route, the second
