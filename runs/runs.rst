@@ -393,6 +393,34 @@ routing.
      - 0 at global route
      - 0 (second route, twelfth pass); sign-off ``routing`` not finished
      - 57% utilization
+   * - partition, tenth build from synthesis, the ninth build's flow (``route_ldpc_core.rst``,
+       ``signoff_ldpc_core.rst``)
+     - ``ldpc_core``
+     - every stage to GDS and timing views; whole sign-off run: SIGNOFF FAIL on ``ir`` (0.519% VDD)
+     - +3.1 (sign-off ``slack``)
+     - 0
+     - +25.2 ps SS, +11.4 ps FF (sign-off ``slack``)
+     - 0 at global route
+     - 0 (second route, thirteenth pass; sign-off ``routing`` 0)
+     - 57% utilization
+   * - top, trial on the partition's tenth-build tree views (``route_ldpc_cluster.rst``)
+     - ``ldpc_cluster``
+     - global route, databases not kept
+     - -56.3 (global route, after its repair)
+     - -2,627.8
+     - -65.4 ps SS, -76.8 ps FF (global route)
+     - 0
+     - not run
+     - reset leaf 6.2 ps from the register mean at the tree
+   * - top on the partition's tenth build (``route_ldpc_cluster.rst``)
+     - ``ldpc_cluster``
+     - global route (detailed routes to come)
+     - -25.3 (global route, after its repair)
+     - -502.4
+     - +21.0 ps SS, -2.6 ps FF (global route)
+     - 0
+     - not run
+     - reset leaf 1.5 ps from the register mean at the tree
 
 Other records: ``model_cycles.rst`` (cycle model by cause), ``verification.rst`` (testbench, coverage and mutants),
 ``own_checks.rst`` (the project's own checks), ``power_grid.rst`` (grids against the IR targets),

@@ -581,3 +581,59 @@ machine with a CI run and the top's placement.
    * - ``routing``
      - not finished: the run was stopped after 50 minutes, with ``routing`` in its tiled marker check; no result is
        taken, and it waits for the build's whole sign-off run
+
+Ninth full sign-off run: the tenth build
+----------------------------------------
+
+The ninth whole run (``signoff run signoff/ldpc_core.toml -j 5 --record --out build/signoff/ldpc_core_ten``, signoff
+1.6d, 3,564 s for its last check) judged the partition's tenth build (``route_ldpc_core.rst``, "Tenth build") in this
+checkout, at commit ``d1ca165`` with its pending rows. The top's placement, tree and global route ran beside it. Verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ldpc_core (not signed off): 25 passed; failed: routing, ir; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+.. list-table:: Ninth run (tenth build, current RTL)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``ir``
+     - fails: static drop 0.519% of VDD (3.63 mV, at most 0.5%) at ``sram_clock_pad_19_0``, a buffer of the SRAM
+       clock chains at (71.28, 181.71) um; VSS 0.260% (1.82 mV at ``clock_pad_543``); with ideal supplies over the
+       1,800 M6 pin shapes of each net, and SRAM power only as their views state, so an estimate. Listed in
+       ``signoff/pending`` as ``ldpc_core:ir`` after the run
+   * - ``routing``
+     - 0 rule violations, 0 shorts, 0 of 91,796 signal nets open, nothing above M6, 1,076,814 um of wire; it fails
+       only on its pending row ``ldpc_core:routing``, under which nothing fails, and the row is removed
+   * - ``slack``
+     - passes, 72 of 72: setup +3.1 ps at SS (``u_layer_seq/layer_word[3][0]`` into ``issue_rotation[1]``), +196.8
+       ps at TT, +292.0 ps at FF; hold +25.2 ps at SS (an SRAM of ``u_cm_mem`` into its ``bist_err`` register), +19.6
+       ps at TT, +11.4 ps at FF; paths that touch an SRAM are estimates on its typical-only view
+   * - ``electrical``
+     - passes, 25 of 25: no pin over a limit, worst slew 0.292 ns at SS on ``u_cn_lanes/check_old[0][4]``'s D
+   * - ``clocks``
+     - passes, 20 of 20: port registers 25.1 ps from the mean at SS (``bist_fail[4]``), 21.2 ps at TT and FF, 0 of
+       416 over; clock slew 37.8 ps at TT
+   * - ``rtl``
+     - passes, 6 of 6, compared with ``scan_en`` and ``test_mode`` at 0; the note says that nothing fails under the
+       ``tool:`` row ``ldpc_core:rtl:registers``, and the row is removed
+   * - ``drc``
+     - passes on 218 of the die's 1,089 windows (0 markers beside the 118,620 stock ones)
+   * - ``lvs``
+     - passes, 7 of 7 (no short, 0 of 91,798 nets open, every wire of the database in the GDS)
+   * - ``mutants``
+     - passes: 26 of 30 (86.7%) and 18 of 20 control mutants (90%) caught; survivors 5 (an inverted read data bit of
+       a message SRAM, ``cm_mem.sv``), 12 (``bist_ce & ~bist_we`` stuck at 1, ``rf_1r1w.sv``), 15 (the March engine's
+       reset stuck inactive, ``core_bist.sv``), 17 (a constant bit of ``layer_degree``'s reset value in
+       ``layer_seq.sv``), and control survivors 97 (``!sched_busy`` stuck at 1 in ``decode_start``,
+       ``ldpc_core.sv``) and 107 (``busy && cmp`` stuck at 1 in the March engine's ``done``)
+   * - others
+     - ``lock``, ``size``, ``placement``, ``structure``, ``design``, ``equiv``, ``grid``, ``coverage``,
+       ``crossings``, ``bench``, ``power``, ``parasitics``, ``corners``, ``macros``, ``gatesim``, ``exceptions``,
+       ``constrained``, ``sdc`` pass
+
+It wrote ``runs/signoff.csv`` (setup 3.1 ps, hold 11.4 ps, 267.6 mW, 1,076,814 um of wire, 11,460 um2 of cell area).
+Against the sixth build's run (``ir`` 0.27% VDD), the drop doubled at one SRAM clock chain buffer; its cause is not
+yet read. The survivors 17, 97 and 107 call for sharper tests of the partition's bench; none has been written yet.
