@@ -24,17 +24,13 @@ the partition's bench (7 runs, at `964ffdd`) pass.
 
 A finished layout is one taken through every stage to GDS and judged by a whole run of the sign-off command.
 
-- Partition (`ldpc_core`): no layout of the current RTL has finished. The sixth build (flow of `10e9031`) is the last
-  judged by a whole sign-off run (`runs/signoff_ldpc_core.rst`, "Eighth full sign-off run"): SIGNOFF FAIL on one
-  `electrical` pin (`u_cn_lanes/check_old[0][0]` D at 0.338 ns against 0.32 ns at SS), with `routing` open on 4 M4
-  markers at SRAM pin edges and `rtl` under its `tool:` row; it holds the partition's mends. The newest layout, the
-  ninth build (flow of `d007c4c`, `runs/route_ldpc_core.rst`, "Ninth build"), is taken through every stage to GDS and
-  its timing views, with no router marker after its second route, and judged by sign-off checks run alone
-  (`runs/signoff_ldpc_core.rst`, "Ninth build: checks run alone"): `slack` passes 72 of 72 (setup +3.2 ps at SS, hold
-  +23.1 ps at SS and +8.3 ps at FF), `electrical` has no pin over a limit (it fails only on its stale pending row, now
-  removed), `clocks` passes 20 of 20, and `routing` did not finish in that run; `rtl` is open under its `tool:` row (89
-  of 10,179 registers of `u_cn_lanes` lanes 1 to 3 unpaired), with `scripts/gate_bench.sh` passing 7 of 7 runs on the
-  final netlist standing in. Its whole sign-off run has not been made.
+- Partition (`ldpc_core`): the last finished layout is the tenth build (flow of `d1ca165`, `runs/route_ldpc_core.rst`,
+  "Tenth build"), made from synthesis of the current RTL, so it holds the partition's mends. Its whole sign-off run
+  (`runs/signoff_ldpc_core.rst`, "Ninth full sign-off run") ends SIGNOFF FAIL on `ir`: a static drop of 0.519% of VDD
+  against 0.5%, at one buffer of the SRAM clock chains (an estimate: the SRAM views are typical only). Every other
+  check passes: `slack` 72 of 72 (setup +3.1 ps at SS, hold +11.4 ps at FF), `routing` with 0 violations, `drc`,
+  `lvs`, `clocks`, `electrical` and `rtl` (6 of 6) among them. `routing` and `rtl` also failed on their pending rows,
+  under which nothing failed, and those rows are removed.
 - Top (`ldpc_cluster`): no layout of the top has finished. The last one taken to a final database is the seventh
   build (flow of `1dbb5f9` with the sign-off constraints of `10e9031`, on the partition's sixth build), whose RTL is
   the current RTL and so holds every mend above. It was made without the repair on the extracted route, the second
@@ -44,7 +40,9 @@ A finished layout is one taken through every stage to GDS and judged by a whole 
   setup -22.9 ps on `rst_n` into `top_rst_n`, hold -19.4 ps at FF), `electrical` (89 pins over 0.32 ns at SS),
   `clocks` (`top_rst_n` 85.6 ps from the mean in `capture`) and `lvs` (four shorts in `u_staging`) miss; `routing`
   and `drc` were not run. The flow has changed for each of those misses since (`runs/route_ldpc_cluster.rst`), and
-  no top has been built with it past global route.
+  the newest top, the ninth build on the partition's tenth build, has been taken through global route (setup -25.3 ps at
+  SS on `m_axis_tready` into the egress output registers, hold -2.6 ps at FF, no overflow), with its detailed routes
+  still to run (`runs/route_ldpc_cluster.rst`, "Ninth build through global route").
 
 Earlier builds of both levels, from the RTL of `1c3363a` and before, and their figures are in the run records
 (`runs/runs.rst`); none of them is a figure of the current RTL.
@@ -53,7 +51,7 @@ The top's `func`, `capture` and `bist` constraints declare paths from the `scan_
 partitions' `scan_in` and `scan_out` pins false, and the flow SDC bounds these shift-only paths by half the shift
 period, with the structural facts behind both checked by `scripts/check_floorplan.tcl`.
 
-![partition, ninth build from the current RTL, final database](runs/ldpc_core_route.png)
+![partition, tenth build from the current RTL, final database](runs/ldpc_core_route.png)
 
 ![top, seventh build from the current RTL, final database](runs/ldpc_cluster_route.png)
 
@@ -62,26 +60,26 @@ period, with the structural facts behind both checked by `scripts/check_floorpla
 | BG1 iteration at Zc = 384, 32 lanes | at most 4,300 cycles | current RTL at the ports: 4,217 (default map), 3,944 (`bank_map`), 4,194 to 4,300 (eight random legal maps); 4,067 in the bench's workload run (`bank_map`, one block waits for dispatch) | `runs/verification.rst` |
 | Sustained rate, BG1 Zc = 384, 5 iterations, 4 cores | 1.5 Gbit/s (estimate) | current RTL: 1.53 Gbit/s (`bank_map`), 1.44 Gbit/s (default map) | `runs/verification.rst` |
 | Full memory test | at most 25,000 cycles | 20,320 | `runs/verification.rst` |
-| Setup at SS, 1.0 GHz, `func` | slack at least 0 | current RTL: partition +3.2 ps (ninth build, `slack` run alone; sixth build +3.6 ps at sign-off); top +3.6 ps (seventh build); flat timing not run on it (earlier RTL: -77.1 ps on the port budget, -61.6 ps on one dispatch path) | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst`, `runs/own_checks.rst` |
-| Hold at SS and FF, every mode | slack at least 0 | current RTL: partition +23.1 / +8.3 ps (ninth build, `slack` run alone); top +10.0 ps at SS, -19.4 ps at FF (301 endpoints) and -6.8 ps at TT, with no repair on its extracted route | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst` |
-| `shift`, `capture`, `bist` closed | slack at least 0 | current RTL: partition passes (ninth build, `slack` run alone); top `shift` setup +95.2 ps, `capture` setup -22.9 ps on `rst_n` into `top_rst_n`, hold as above | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst` |
-| Partition | square, 54% utilization | 321.84 um square, 57.2% at the sixth build's sign-off, 57% on the ninth build's final database (current RTL) | `runs/route_ldpc_core.rst`, `runs/signoff_ldpc_core.rst` |
+| Setup at SS, 1.0 GHz, `func` | slack at least 0 | current RTL: partition +3.1 ps (tenth build, sign-off); top +3.6 ps (seventh build); flat timing not run on it (earlier RTL: -77.1 ps on the port budget, -61.6 ps on one dispatch path) | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst`, `runs/own_checks.rst` |
+| Hold at SS and FF, every mode | slack at least 0 | current RTL: partition +25.2 / +11.4 ps (tenth build, sign-off); top +10.0 ps at SS, -19.4 ps at FF (301 endpoints) and -6.8 ps at TT, with no repair on its extracted route | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst` |
+| `shift`, `capture`, `bist` closed | slack at least 0 | current RTL: partition passes (tenth build, sign-off); top `shift` setup +95.2 ps, `capture` setup -22.9 ps on `rst_n` into `top_rst_n`, hold as above | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst` |
+| Partition | square, 54% utilization | 321.84 um square, 57% on the tenth build's final database (current RTL) | `runs/route_ldpc_core.rst`, `runs/signoff_ldpc_core.rst` |
 | Block outline | 1.4:1, channels at most 12 um | 943.92 x 673.92 um (1.401), 10 um channels | `runs/route_ldpc_cluster.rst` |
 | Cells | 27,000 per core, 12,000 top (estimates) | current RTL: 64,748 and 34,716 at synthesis; 87,524 in the partition at the sixth build's sign-off, 55,089 at the top (`scripts/check_floorplan.tcl`) | `runs/synthesis.rst`, `runs/signoff_ldpc_core.rst`, `runs/own_checks.rst` |
 | SLVT share | at most 28% | 0% (RVT and LVT only) | `runs/route_ldpc_core.rst` |
 | Scan | 8 chains a level, within 5% | current RTL: 8 x 1,269 to 1,270 in the partition, 8 top segments of 1,048 to 1,049, chains of 6,124 to 6,129 cycles; every chain shifts in simulation of the routed netlists | `runs/own_checks.rst` |
-| Static IR drop | 0.5% partition, 2.5% top | current RTL: partition 0.27% VDD, 0.24% VSS (sixth build); top 0.78% / 0.79% (seventh build, estimates on typical SRAM views) | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst` |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30 (90%), 20 of 20 (100%) on the current RTL, the same three survivors | `runs/verification.rst` |
+| Static IR drop | 0.5% partition, 2.5% top | current RTL: partition 0.519% VDD, 0.260% VSS (tenth build, fails; estimates on typical SRAM views); top 0.78% / 0.79% (seventh build, estimates on typical SRAM views) | `runs/signoff_ldpc_core.rst`, `runs/signoff_ldpc_cluster.rst` |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30 (90%), 20 of 20 (100%) on the current RTL, the same three survivors; the partition's own run 26 of 30, 18 of 20 (tenth build's sign-off) | `runs/verification.rst`, `runs/signoff_ldpc_core.rst` |
 | Coverage | 90% lines and branches | 99.59% of lines, 99.64% of branches (current RTL) | `runs/verification.rst` |
 
 Open items are listed in `signoff/pending` and in the run records. The main ones:
 
-- Partition: a whole sign-off run of the ninth build; the `rtl` check's unpaired registers in `u_cn_lanes` (a `tool:`
-  row, with `scripts/gate_bench.sh` standing in).
-- Top: a build on the partition's ninth views through every stage, with the repair on the extracted route, the second
-  route and `reroute`, and a whole sign-off run on it; the capture bypass `rst_n` into `top_rst_n` and its registers'
-  clock, mended in the flow (`e6f238d`, `ec83664`, `f47e1ad`) and not yet built past global route; `routing` and
-  `drc` never run on a finished top; flat timing not run on the current RTL.
+- Partition: the static IR drop of the tenth build, 0.519% of VDD against 0.5% at one SRAM clock chain buffer, whose
+  cause is not yet read; the partition run's surviving mutants 17, 97 and 107, which have no sharper test yet.
+- Top: the ninth build's detailed routes, the repair on the extracted route, `reroute`, `fix` and final stages, and a
+  whole sign-off run; its setup miss at global route on `m_axis_tready` (-25.3 ps at SS); the reset leaf of
+  `f47e1ad`, which puts the reset registers within 1.5 ps of the mean at the tree, not yet judged at sign-off;
+  `routing` and `drc` never run on a finished top; flat timing not run on the current RTL.
 - Synthesis merges the four per-partition reset registers into `top_rst_n`.
 - Dispatch loads a core in 2,333 cycles at the ports, against the 817 to 1,133 of the Specification's latency table,
   so a third block waits for staging; the sustained rate is measured, not fixed.
