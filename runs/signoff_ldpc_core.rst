@@ -587,7 +587,8 @@ Ninth full sign-off run: the tenth build
 
 The ninth whole run (``signoff run signoff/ldpc_core.toml -j 5 --record --out build/signoff/ldpc_core_ten``, signoff
 1.6d, 3,564 s for its last check) judged the partition's tenth build (``route_ldpc_core.rst``, "Tenth build") in this
-checkout, at commit ``d1ca165`` with its pending rows. The top's placement, tree and global route ran beside it. Verdict:
+checkout, at commit ``d1ca165`` with its pending rows. The top's placement, tree and global route ran beside it.
+Verdict:
 
 .. code-block:: text
 
