@@ -636,5 +636,7 @@ Verdict:
        ``constrained``, ``sdc`` pass
 
 It wrote ``runs/signoff.csv`` (setup 3.1 ps, hold 11.4 ps, 267.6 mW, 1,076,814 um of wire, 11,460 um2 of cell area).
-Against the sixth build's run (``ir`` 0.27% VDD), the drop doubled at one SRAM clock chain buffer; its cause is not
-yet read. The survivors 17, 97 and 107 call for sharper tests of the partition's bench; none has been written yet.
+Against the sixth build's run (``ir`` 0.27% VDD), the drop doubled. Read from the check's node voltages
+(``ir/VDD.voltage.csv``): the 25 lowest nodes all lie at x 70.4 to 71.8 um, the east ends of the rows in the channel
+west of the SRAM column at x 72.9 um, under clock and SRAM clock chain buffers (two of them, ``sram_clock_pad_11_0``
+and ``sram_clock_pad_19_0``, at the worst node, (71.28, 181.71) um). No mend has been tried. The survivors 17, 97 and 107 call for sharper tests of the partition's bench; none has been written yet.
